@@ -1,0 +1,104 @@
+Design review of the plan
+=========================
+
+The plan was reviewed from the requirements and the plan alone, before design work, by working concrete cases through it. Every finding below is fixed in ``plan.rst`` or ``interface.rst``. The last column names the test or run that covers the finding and whether it has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A 32-tap FIR tap for outputs y[8..15] needs samples from two words and one coefficient, so with plain A and B operands a tap takes two cycles or a quarter of the multiply-adds is wasted while the issue counter still reads 0.92.
+     - Operand A is a two-word window with a lane offset, and B can broadcast one lane. The figure counts useful multiply-adds seen at the output.
+     - bench run ``workload`` (``FIGURE simd_ops_per_cycle``, goal 0.9), bench run ``arith`` (every window offset and broadcast against the model)
+   * - R2
+     - serious
+     - With a full ring of four rows, popping row q-1 lets stream-in overwrite it two cycles later while the next block still reads it by address.
+     - Host-set history depth: a row is overwritten only once it is more than ``IN_HIST`` pops behind.
+     - bench run ``workload`` at the smallest ring and history depth that the program allows, outputs against the model
+   * - R3
+     - moderate
+     - A sequencer load of row 4 and a stream-out read of row 6 reach the one read path of each slice in the same cycle.
+     - One row read and one row write per cycle, in different banks, sequencer first (``bank_arbiter``).
+     - bench run ``banks``
+   * - R4
+     - moderate
+     - A 32-bit host write rewrites a whole 128-bit macro word, since the macros have no write mask, and a read-modify-write races stream-in.
+     - Four quarter writes fill a staging word on the ``hclk`` side, and the fourth commits the whole word in one request.
+     - bench run ``host`` (staged and partial writes, read-back)
+   * - R5
+     - serious
+     - A write in the first ``hclk`` cycle after ``hresetn`` rises is lost while a synchronized reset still holds the slave.
+     - ``hresetn`` is used directly as a synchronous reset, timed as an AHB input.
+     - bench run ``reset_ahb``
+   * - R6
+     - serious
+     - A two-cycle reset synchronizer lets ``s_axis_tready`` stay high after ``core_rst_n`` falls, and at power-up the stream outputs hold random values.
+     - The raw pin forces ``s_axis_tready`` and ``m_axis_tvalid`` low at once.
+     - bench runs ``reset_core`` and ``powerup``
+   * - R7
+     - serious
+     - A four-cycle core reset during a host write lets the core perform the stale write after reset and complete the next read with old data.
+     - The core side accepts a request only after seeing it low, the ``hclk`` side raises a new one only after the acknowledge is low, and the interface specification states which errored accesses may have taken effect.
+     - bench run ``reset_pulse``
+   * - R8
+     - moderate
+     - A unit whose clock gate is closed in reset keeps its power-up state, because every reset is synchronous.
+     - Every clock-gate enable is ORed with its domain's reset.
+     - four-state reset simulation; gate-level runs from random and all-ones starts (not yet run)
+   * - R9
+     - moderate
+     - A word that stores VWR 2 and reads A and B from two words of VWR 2 makes three accesses in one slot, and only two issue cycles were allowed.
+     - Such a word issues over as many cycles as it has accesses, at most three.
+     - bench run ``hazards`` (every conflict class, cycle counts from the model)
+   * - R10
+     - moderate
+     - ``LANES`` = 7 leaves a lane without its I/Q partner, and 6 gives a word that does not divide the row.
+     - ``LANES`` takes 8 or 4 only.
+     - elaboration check in ``rawang_dsp``; synthesis at 4 recorded beside 8 (not yet run)
+   * - R11
+     - moderate
+     - With ``scan_en`` held at 1 in the flow, gated registers lose their clock in the timer, so shift hold into them is never repaired.
+     - The flow's constraints leave ``scan_en`` free, and only the sign-off modes fix it.
+     - sign-off timing in ``shift`` at the fast corner; scan shift simulation through every chain (not yet run)
+   * - R12
+     - minor
+     - A core reset between the second and third quarter writes clears core-side staging, and the word is committed half reset.
+     - Staging sits on the ``hclk`` side.
+     - bench run ``reset_pulse``
+   * - R13
+     - serious
+     - Taps on a band spine fed from its west end see 170 ps at stream-in and 300 ps at the far slice, 130 ps of skew.
+     - Trunk to the band's midpoint, then a one-dimensional H-tree to eight taps of equal wire length.
+     - insertion and skew measurement at SS with macro pins; sign-off clocks check (not yet run)
+   * - R14
+     - serious
+     - Control-store macros in the middle of the band leave about 1,000 horizontal tracks for about 960 crossing wires.
+     - Control store in the west column of the north row; every band cut keeps M1 to M4 open.
+     - global route of the first full pass, overflow and congestion map (not yet run)
+   * - R15
+     - moderate
+     - The M5 to M7 rule also covers the levels below each tap, and a gate driving a 128-bit section breaks the 60 ps clock slew limit.
+     - Every ``core_clk`` net driving a buffer or gate gets M5 to M7 after the tree is built, and a gate drives at most 32 flops.
+     - rule script on the routed database; sign-off clock slew (not yet run)
+   * - R16
+     - moderate
+     - The size estimate left out SRAM input hold, shift hold and the tree, and undercounted datapath flops.
+     - Estimate corrected; ``LANES`` is set on the synthesized count plus the additions measured at the first placement.
+     - first placement's cell count and the ``LANES`` decision in ``runs/``
+   * - R17
+     - minor
+     - 64,000 um2 is 49%, not 48%, and the macro rows left about 2 um for each gap.
+     - Outline 66,400 um2 (288 by 230 um) from 8,000 um2 of cells.
+     - floorplan check in CI (utilization and aspect at the floorplan)
+   * - R18
+     - minor
+     - The VWR position was stated three ways, which changes row-bus lengths and clock branches.
+     - Row logic sits in the band between the spine mouths, VWR bits in the macros' pin order.
+     - placed timing of the load path at the first placement

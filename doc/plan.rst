@@ -1,0 +1,252 @@
+Rawang-DSP implementation plan
+==============================
+
+Rawang-DSP is one of the four SIMD clusters of the baseband SoC. A sequencer fetches pre-decoded 128-bit control words from a 256-word control store. Each word can move one 512-bit row between the 64 KB scratchpad and one of four very wide registers (VWRs), and in the same cycle issue one SIMD operation on a 128-bit word taken from a VWR. Eight 16-bit lanes multiply and accumulate into 40-bit accumulators. Samples arrive and leave on 128-bit AXI4-Stream ports, and the host configures the cluster over a 32-bit AHB-Lite slave. What is visible at the ports is specified in ``interface.rst``. This document is the implementation side: units, pipeline, floorplan, clocking, power and test, with the main sizes derived.
+
+The block is one flat level, ``rawang_dsp``, in ASAP7, targeted at 900 MHz at the slow corner (SS, 0.63 V, 100 C). At about 50,000 cells and 18 macros a flat block times and routes in minutes, and the two main risks, the row bus and the clock trunk, are both flat problems.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - name
+     - kind
+     - value
+     - notes
+   * - ``core_clk``
+     - clock
+     - 1.111 ns (900 MHz)
+     - enters at the southwest corner, clocks everything but the host interface
+   * - ``hclk``
+     - clock
+     - 3.333 ns (300 MHz)
+     - AHB clock, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - reset
+     - asynchronous at the pin
+     - two-flop synchronizer (``reset_sync``); the raw pin also forces ``s_axis_tready`` and ``m_axis_tvalid`` low
+   * - ``hresetn``
+     - reset
+     - released on an ``hclk`` edge
+     - used directly as the synchronous reset of the ``hclk`` side, timed as an AHB input
+   * - ``func``
+     - mode
+     - both clocks at speed
+     - ``scan_en`` = 0
+   * - ``shift``
+     - mode
+     - both clocks at 10 ns
+     - ``scan_en`` = 1
+
+No ASAP7 scan flop has an asynchronous reset, so every register that needs a reset is reset synchronously, and every clock-gate enable is ORed with its domain's reset so that the reset reaches gated registers. The only crossings are the host bridge (a four-phase handshake with two-flop synchronizers and a payload held stable while the request is up) and the core reset into the ``hclk`` side. Both are bounded by one ``core_clk`` period in the constraints.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``sequencer``
+     - fetch (F0, F1), issue (IS), four hardware loops, jump, halt, step, split issue, ring stalls, row address and relative word addresses
+   * - ``hazard``
+     - per-VWR pending-write shift registers and the two interlock rules
+   * - ``control_store``, ``cstore_ram``
+     - two 256x64 macros, fetch port and host port
+   * - ``scalar_rf``
+     - 16 scalar registers of 16 bits
+   * - ``agu``
+     - four address generators with stride and modulo, the input-ring pop pointer and the output-ring push pointer
+   * - ``bank_arbiter``
+     - one row read and one row write per cycle in different banks; sequencer, input stream, output stream, host in that order
+   * - ``row_slice`` x 4, ``spad_ram``
+     - one word slice: four 256x128 macros (one per bank), bank multiplexer and row register, write-data bus, the slice's 128-bit word of each VWR, the A and B VWR multiplexers, and the stream staging words
+   * - ``operand_select``
+     - slice multiplexers into operand register A (previous and current word) and B, window offset and broadcast
+   * - ``simd_datapath``, ``mac_lane`` x ``LANES``
+     - I/Q pairing, two-stage multiply, two 40-bit accumulators per lane, write-back with rounding and saturation
+   * - ``stream_in``, ``stream_out``
+     - skid buffers at the ports, beat pipelines to and from the slices, ring pointers and counts
+   * - ``ahb_slave``, ``host_bridge``, ``csr``
+     - AHB-Lite protocol and 128-bit write staging on the ``hclk`` side, the crossing, the registers and counters
+   * - ``clock_gate``, ``bit_sync``, ``reset_sync``
+     - wrappers of the ICG cell and the synchronizers
+
+The bank arbiter is a unit of its own, because the sequencer, both streams and the host share the banks and the arbitration has to be decided in one place in the cycle in which the macros are addressed.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - stage
+     - cycle
+     - row transfer
+     - SIMD operation
+   * - F0
+     - t-2
+     - next PC to the control-store address
+     -
+   * - F1
+     - t-1
+     - control-store read into the instruction register
+     -
+   * - IS
+     - t
+     - interlock and ring checks; row address formed and registered
+     - operation fields registered
+   * - RA / OP
+     - t+1
+     - arbitration; address and enables at the selected bank; a store drives the VWR onto the write bus and the macros capture it
+     - VWR and slice multiplexers into the operand registers
+   * - RD / M1
+     - t+2
+     - macro read, bank multiplexer, row register
+     - window, broadcast, I/Q pairing, partial products
+   * - RW / M2
+     - t+3
+     - row register into the VWR
+     - product
+   * - AC
+     - t+4
+     -
+     - 40-bit saturating accumulate
+   * - RS
+     - t+5
+     -
+     - shift, round and saturate into the result register
+   * - WV
+     - t+6
+     -
+     - result word written into the destination VWR
+
+A row load issued at cycle t is in the VWR at the end of t+3 and is readable by a word issued at t+3, which is within the five cycles that the requirements allow. The fifth cycle is held in reserve for a row-bus register, should placement call for one. A write-back is readable by a word issued at t+6. Nothing after IS ever stalls. A stall holds IS, F1 and F0, and the fetch is replayed so that the macro's unregistered output is never relied on across a stall.
+
+The interlock rules reduce to pending-write bits per VWR: loads pending for two cycles and write-backs for five. A read waits while any write to its VWR is pending, and a load waits while a write-back to its VWR is pending in slot t+3 or later. A word that reads one VWR twice in slot t+1 issues over two or three cycles. The plan puts the store in the first cycle and the load with the last one, so that the word's operands always see the VWR as it was before its own row load without a special case in the interlocks.
+
+Throughput
+~~~~~~~~~~
+
+The streaming real FIR maps one output word (eight outputs) onto 33 control words: one word that loads operand A, then 32 taps, each a MUL or MAC with operand A as a window over two sample words and operand B broadcasting one coefficient. The sample and coefficient VWRs are read once in eight taps, which leaves their slots free for row loads, and the row pop and push ride on words that also carry an operation. That gives 32/33 = 0.97 SIMD operations per cycle against the required 0.9.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - group
+     - macro
+     - count
+     - organization
+   * - control store
+     - ``fakeram_256x64``
+     - 2
+     - 256 words of 128 bits, 64 bits in each macro
+   * - scratchpad
+     - ``fakeram_256x128``
+     - 16
+     - 4 banks of 4 macros, 1,024 rows of 512 bits
+
+Row ``r`` lives in bank ``r[1:0]`` at macro address ``r[9:2]``. Macro ``w`` of a bank holds row bits ``[128w+127:128w]``, and the four macros that share ``w`` form word slice ``w``. The fakeram views have one typical Liberty corner, so timing through them carries a 10% derate and every figure through them is an estimate. They need 50 ps of hold on every input at every corner.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The requirements fix the outline at a width to height of 1.25 and a starting utilization of 48%, counted as macros plus standard cells over the core area. The macros take 16 x 16.72 x 84 um plus 2 x 16.72 x 42 um = 23,876 um2. With the planned 8,000 um2 of cells after scan, the core is (23,876 + 8,000) / 0.48 = 66,400 um2, which at 1.25:1 is 288 by 230 um. The outline is recomputed from the measured cell area of the first full synthesis and fixed at RTL freeze.
+
+Arrangement
+~~~~~~~~~~~
+
+::
+
+   north | CS |ch| B0.w0 |sp| B1.w0 | B0.w1 |sp| B1.w1 | B0.w2 |sp| B1.w2 | B0.w3 |sp| B1.w3 |
+         |------------------------------- middle band, about 60 um ------------------------------|
+   west  | stream in, sequencer | row 0 | lanes | row 1 | lanes | row 2 | lanes | row 3 | stream out | east
+         |----------------------------------------------------------------------------------------|
+   south | host  | B2.w0 |sp| B3.w0 | B2.w1 |sp| B3.w1 | B2.w2 |sp| B3.w2 | B2.w3 |sp| B3.w3 |
+
+Two macro rows of 84 um leave a middle band of about 60 um. A west column of about 26 um holds the control store (the two 256x64 macros stacked, 84 um together) in the north row and the host interface in the south row. The four word slices share the remaining width, about 65 um each. A slice's bank 0 and bank 1 macros sit in the north row and its bank 2 and bank 3 macros in the south row, with their data pins facing a vertical spine between them. The fakeram pins all lie on the macro's left edge, with the address, enable and clock pins at its upper end, so the left macro of each pair is mirrored in x, and the north row is mirrored in y so that the address, enable and clock pins of all 16 macros face the band.
+
+Each slice's row logic (read path, write bus, VWR sections, A and B multiplexers) sits in the band between the mouths of its north and south spines. A row-bus wire then runs at most about 150 um, from the far end of a macro's pin column to the band, and the 512-bit row bus becomes four 128-bit buses that never leave their slices. What crosses slices is the row address, up to 256 operand bits from each slice into the datapath, the 128-bit result word, and the stream beats. The datapath lanes fill the band between the slices' row logic, the sequencer and its neighbours take the west end below the control store, and stream-out takes the east end. Ports sit on the edge of their interface: stream-in on the west, stream-out on the east, AHB, ``hclk``, reset and scan on the south beside the host column, and ``core_clk`` at the southwest corner.
+
+Clock plan
+----------
+
+``core_clk`` enters at the southwest corner, and every core sink lies in the band or at its edges. The upper tree is built by hand: a root buffer at the pin drives a trunk north through the host column and east along the band to its midpoint, and from there a one-dimensional H-tree (midpoint, quarters, eighths) feeds eight taps, each serving about 36 um of band. Every tap is then the same wire length from the root, the stream port registers included. Leaf trees are built per tap with a bounded skew, and the SRAM clock pins join the leaf trees after the tree is built. Clock gates are the leaf drivers, and each drives at most 32 flops directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - part
+     - wire (um)
+     - budget at SS (ps)
+   * - pin and root buffer
+     -
+     - 25
+   * - trunk, southwest corner to the band's midpoint
+     - 245
+     - 85
+   * - H-tree, midpoint to each tap
+     - 125
+     - 60
+   * - tap to leaf driver
+     - 40
+     - 35
+   * - leaf clock gate or buffer, and local wire
+     - 20
+     - 75
+   * - total
+     - about 430
+     - 280
+
+The budget keeps 70 ps of the 350 ps insertion limit and 20 ps of the 80 ps skew limit (a 60 ps target) in reserve. The upper nets use double width and spacing and SLVT buffers, and stay on M5 to M7 outside the reserved bands. ``hclk`` drives about 350 flops in the host column and needs no trunk.
+
+Power plan
+----------
+
+M1 and M2 carry the row rails, M5 vertical straps cross the rails and the macros' M4 supply pins, M6 and M7 carry strap segments and via stacks between the reserved bands, and M8 and M9 carry the mesh that the SoC feeds. The static drop limit is 3% per rail. The block is flat, so it has the whole 3% from its M9 feed points down to the rails, and the SoC's own grid above those points is the SoC's budget.
+
+The drop is computed with 3 mW per 256x128 macro and 1.5 mW per 256x64 macro, 51 mW for the 18, added to the workload's own power. With the logic estimated at about the same again, about 100 mW at 0.7 V is about 145 mA per rail. Spread over a mesh of M8 and M9 straps on a 20 um pitch across a 288 by 230 um core, the current per strap stays in the low milliamperes and the drop in the straps in the low millivolts, which leaves most of the 21 mV (3% of 0.7 V) for M5 to M1.
+
+Manufacturability rules
+-----------------------
+
+The flow applies the three rules at build time, on top of the installed kit, without editing it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - how it is applied
+   * - ``core_clk`` nets above the leaf buffers on M5 to M7
+     - after the tree is built, every ``core_clk`` net that drives a buffer or a gate, from the port on, is found by query and given M5 to M7 and the non-default rule
+   * - one empty site beside every instance with five or more signal pins
+     - placement padding on those masters in every legalization, ECOs included
+   * - a quarter of the M6 and M7 tracks in evenly spaced bands
+     - routing blockages of 64 tracks in every 256 on both layers, on the track grid from the core origin, free of signal, clock and supply metal
+
+A rule script of the project's own reads the routed database and reports every exception to the three rules. The LEF abstract leaves the reserved bands open on M6 and M7.
+
+Test
+----
+
+Full scan runs in 16 chains: 15 on ``core_clk``, balanced, and one on ``hclk``. Flops are swapped for scan flops after the floorplan, and chains are stitched by location after the first global placement. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The flow's own constraints leave ``scan_en`` free, so that hold repair sees the shift paths through gated registers, and the sign-off modes fix it by case analysis. Shift runs both clocks at 10 ns. Macros are outside the chains.
+
+Sizing
+------
+
+The one sizing parameter is ``LANES``, planned at 8. It takes the values 8 and 4 only: a lane count between them leaves a lane without its I/Q partner or a word that does not divide the row, and an elaboration check rejects other values. ``LANES`` is set after the first synthesis and placement, on the synthesized count plus the flow's additions measured there, to come nearest the planned 50,000 cells. The decision and both counts are recorded in ``runs/``.
