@@ -123,8 +123,8 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x2
-     - bit 0 RUNNING, bit 1 HALTED, bit 2 DRAINED (halted and no issued word still in the pipeline), bit 3 IN_EMPTY (no full row in the input ring), bit 4 OUT_FULL (output ring full)
+     - 0x1E
+     - bit 0 RUNNING, bit 1 HALTED, bit 2 DRAINED (halted and no issued word still in the pipeline), bit 3 IN_EMPTY (``IN_COUNT`` is 0), bit 4 OUT_FULL (``OUT_COUNT`` equals ``OUT_LEN``, so it is set while the output ring is disabled)
    * - 0x00C
      - ``START_PC``
      - config
