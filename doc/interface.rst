@@ -568,15 +568,15 @@ Each reset acts on its own domain only.
    * - event
      - outcome
    * - ``core_rst_n`` low
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, with no clock needed, so that no stream transfer completes while the core is in reset. Two ``core_clk`` edges later the core is in reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR from at most three ``hclk`` cycles after the pin falls until at most three ``hclk`` cycles after it rises.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, with no clock needed, so that no stream transfer completes while the core is in reset. Two ``core_clk`` edges later the core is in reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR from at most five ``hclk`` edges after the pin falls (the response ends by the seventh) until at most three ``hclk`` edges after it rises.
    * - ``core_rst_n`` high again
      - the core leaves reset two ``core_clk`` edges after the pin rises, and the stream ports become ready from then on.
    * - ``hresetn`` low
      - the AHB slave gives OKAY with ``hreadyout`` high, the staging word is cleared, and any access in flight is abandoned on the ``hclk`` side. The core keeps running. An access that the core had already accepted is carried out there and its response is dropped.
    * - ``hresetn`` high
-     - a transfer in the first ``hclk`` cycle after release is accepted and served normally.
+     - a transfer in the first ``hclk`` cycle after release is accepted and served normally. A core access then waits up to four extra cycles, so that an acknowledge still in flight from before the reset is seen first. The same short wait follows every access that a core reset ended with ERROR.
 
-A reset must be held for four cycles of its own clock with that clock running. After a core reset the core side accepts a host request only once it has seen the request line low, so a request from before the reset is never carried out after it. A write that was answered with ERROR because ``core_rst_n`` fell while it was in flight may or may not have been carried out. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
+A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it. After a core reset the core side accepts a host request only once it has seen the request line low, so a request from before the reset is never carried out after it. A write that was answered with ERROR because ``core_rst_n`` fell while it was in flight may or may not have been carried out. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
 
 Throughput
 ----------

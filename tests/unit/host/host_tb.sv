@@ -1,0 +1,864 @@
+// Unit testbench for ahb_slave and host_bridge
+
+`timescale 1ns / 1ps
+
+module host_tb;
+
+  // core_clk runs at 911 MHz rather than 900, so that its phase against
+  // hclk sweeps through a full period every 27 hclk cycles. Other runs set
+  // core_half_ps for a slower core, which uncovers handshake steps that a fast
+  // core hides in zero-delay simulation.
+  localparam real HCLK_HALF = 1.667;
+  real core_half = 0.549;
+
+  // Transfer kinds for the master queue
+  localparam int KIND_NONSEQ = 0;
+  localparam int KIND_IDLE = 1;
+  localparam int KIND_BUSY = 2;
+  localparam int KIND_UNSELECTED = 3;
+
+  // Results
+  localparam int RESULT_PENDING = 0;
+  localparam int RESULT_OKAY = 1;
+  localparam int RESULT_ERROR = 2;
+  localparam int RESULT_RESET = 3;
+
+  localparam int QUEUE_SIZE = 2048;
+
+  logic         hclk = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         core_rst;
+
+  logic         hsel;
+  logic [16:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+
+  logic         host_start;
+  logic         host_write;
+  logic         host_wide;
+  logic [16:0]  host_addr;
+  logic [127:0] host_wdata;
+  logic         host_busy;
+  logic         host_done;
+  logic         host_error;
+  logic [31:0]  host_rdata;
+  logic         core_down;
+
+  logic         req_valid;
+  logic         req_write;
+  logic         req_wide;
+  logic [16:0]  req_addr;
+  logic [127:0] req_wdata;
+  logic         rsp_valid;
+  logic         rsp_error;
+  logic [31:0]  rsp_rdata;
+
+  always #(HCLK_HALF) hclk = ~hclk;
+  always #(core_half) core_clk = ~core_clk;
+
+  // Devices under test
+  ahb_slave u_ahb_slave (
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hreadyout),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .host_start (host_start),
+    .host_write (host_write),
+    .host_wide  (host_wide),
+    .host_addr  (host_addr),
+    .host_wdata (host_wdata),
+    .host_busy  (host_busy),
+    .host_done  (host_done),
+    .host_error (host_error),
+    .host_rdata (host_rdata),
+    .core_down  (core_down)
+  );
+
+  host_bridge u_host_bridge (
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .host_start (host_start),
+    .host_write (host_write),
+    .host_wide  (host_wide),
+    .host_addr  (host_addr),
+    .host_wdata (host_wdata),
+    .host_busy  (host_busy),
+    .host_done  (host_done),
+    .host_error (host_error),
+    .host_rdata (host_rdata),
+    .core_down  (core_down),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .core_rst   (core_rst),
+    .req_valid  (req_valid),
+    .req_write  (req_write),
+    .req_wide   (req_wide),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
+    .rsp_valid  (rsp_valid),
+    .rsp_error  (rsp_error),
+    .rsp_rdata  (rsp_rdata)
+  );
+
+  reset_sync u_core_reset_sync (
+    .clk      (core_clk),
+    .rst_n_in (core_rst_n),
+    .rst      (core_rst)
+  );
+
+  // Core-side model
+  // Registers and both memories as plain arrays. An access takes effect when
+  // req_valid is seen, and its response follows after core_latency cycles.
+  // Address 0x0FF0 answers with an error, as a busy memory would. A write
+  // answers with a tag of its address and data, which the slave drops but the
+  // bridge monitor below checks, so that a response given to the wrong access
+  // is seen even when that access is a write.
+  logic [31:0]  csr_store [0:1023];
+  logic [127:0] cstore_store [0:255];
+  logic [127:0] spad_store [0:4095];
+  int           core_latency = 2;
+  int           core_countdown = -1;
+  logic         pending_error;
+  logic [31:0]  pending_rdata;
+  int           core_accesses = 0;
+  int           core_writes_at [int];
+  logic         model_fault = 1'b0;
+
+  function automatic logic [127:0] memory_word(input logic [16:0] address);
+    if (address[16]) begin
+      return spad_store[address[15:4]];
+    end
+    return cstore_store[address[11:4]];
+  endfunction
+
+  function automatic logic [31:0] write_tag(input logic [16:0] address, input logic [127:0] data);
+    return data[31:0] ^ data[127:96] ^ {address, 15'h5A5A};
+  endfunction
+
+  function automatic logic [31:0] quarter_of(input logic [127:0] word, input logic [1:0] quarter);
+    return word[32 * quarter +: 32];
+  endfunction
+
+  always @(posedge core_clk) begin
+    rsp_valid <= 1'b0;
+    if (core_rst) begin
+      core_countdown <= -1;
+    end else begin
+      if (req_valid) begin
+        if (core_countdown >= 0) begin
+          model_fault <= 1'b1;
+        end
+        if (req_wide && (!req_write || req_addr[16:12] == 5'h00 || req_addr[3:0] != 4'd0)) begin
+          model_fault <= 1'b1;
+        end
+        if (req_write && !req_wide && req_addr[16:12] != 5'h00) begin
+          model_fault <= 1'b1;
+        end
+        core_accesses <= core_accesses + 1;
+        pending_error <= (req_addr == 17'h00FF0);
+        if (req_write) begin
+          core_writes_at[req_addr] = core_writes_at.exists(req_addr) ? core_writes_at[req_addr] + 1 : 1;
+          pending_rdata <= write_tag(req_addr, req_wdata);
+        end else if (req_addr[16:12] == 5'h00) begin
+          pending_rdata <= csr_store[req_addr[11:2]];
+        end else begin
+          pending_rdata <= quarter_of(memory_word(req_addr), req_addr[3:2]);
+        end
+        if (req_write && req_addr[16:12] == 5'h00 && req_addr != 17'h00FF0) begin
+          csr_store[req_addr[11:2]] <= req_wdata[31:0];
+        end else if (req_write && req_addr[16]) begin
+          spad_store[req_addr[15:4]] <= req_wdata;
+        end else if (req_write) begin
+          cstore_store[req_addr[11:4]] <= req_wdata;
+        end
+        core_countdown <= core_latency;
+      end else if (core_countdown > 0) begin
+        core_countdown <= core_countdown - 1;
+      end else if (core_countdown == 0) begin
+        rsp_valid <= 1'b1;
+        core_countdown <= -1;
+      end
+    end
+  end
+
+  assign rsp_error = rsp_valid ? pending_error : 1'b0;
+  assign rsp_rdata = rsp_valid ? pending_rdata : 32'hDEAD_BEEF;
+
+  // Bridge monitor
+  logic         current_write;
+  logic [16:0]  current_addr;
+  logic [127:0] current_wdata;
+  logic         current_open = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      current_open <= 1'b0;
+    end else begin
+      if (host_start) begin
+        if (host_busy) begin
+          fail("host_start while host_busy");
+        end
+        current_write <= host_write;
+        current_addr <= host_addr;
+        current_wdata <= host_wdata;
+        current_open <= 1'b1;
+      end
+      if (host_done) begin
+        if (!current_open) begin
+          fail("host_done without an open request");
+        end
+        if (!host_error && current_write && host_rdata !== write_tag(current_addr, current_wdata)) begin
+          fail($sformatf("write to %h completed with the response of another access", current_addr));
+        end
+        current_open <= 1'b0;
+      end
+    end
+  end
+
+  // AHB master
+  // Inputs are driven at the falling edge, so that the slave samples them at
+  // the next rising edge, and the cycle's outputs are read at the same time.
+  int          queue_kind [QUEUE_SIZE];
+  logic        queue_write [QUEUE_SIZE];
+  logic [16:0] queue_addr [QUEUE_SIZE];
+  logic [2:0]  queue_size [QUEUE_SIZE];
+  logic [31:0] queue_wdata [QUEUE_SIZE];
+  int          queue_result [QUEUE_SIZE];
+  logic [31:0] queue_rdata [QUEUE_SIZE];
+  int          queue_waits [QUEUE_SIZE];
+  int          queue_first_error [QUEUE_SIZE];
+  int          queue_count = 0;
+  int          next_index = 0;
+  int          data_index = -1;
+  int          data_error_cycles = 0;
+  longint      hclk_cycle = 0;
+  int          errors = 0;
+
+  always @(posedge hclk) begin
+    hclk_cycle <= hclk_cycle + 1;
+  end
+
+  always @(negedge hclk) begin
+    if (!hresetn) begin
+      if (data_index >= 0) begin
+        queue_result[data_index] = RESULT_RESET;
+      end
+      data_index = -1;
+      data_error_cycles = 0;
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      hwdata <= 32'd0;
+    end else begin
+      // Response checks on the cycle that ends at the next edge
+      if (hreadyout !== 1'b0 && hreadyout !== 1'b1 || hresp !== 1'b0 && hresp !== 1'b1) begin
+        fail("hreadyout or hresp unknown");
+      end
+      if (hrdata != 32'd0 && !(hreadyout && !hresp && data_index >= 0 && !queue_write[data_index])) begin
+        fail("hrdata not zero outside the last cycle of a read");
+      end
+      if (data_index < 0 && (!hreadyout || hresp)) begin
+        fail("response without a transfer in its data phase");
+      end
+      if (hresp && !hreadyout) begin
+        data_error_cycles = data_error_cycles + 1;
+        if (data_error_cycles == 1) begin
+          queue_first_error[data_index] = int'(hclk_cycle);
+        end
+        if (data_error_cycles > 1) begin
+          fail("ERROR first cycle longer than one cycle");
+        end
+      end
+      if (hresp && hreadyout && data_error_cycles != 1) begin
+        fail("ERROR last cycle without a first one");
+      end
+      if (!hresp && data_error_cycles != 0) begin
+        fail("ERROR first cycle not followed by the last one");
+      end
+
+      hwdata <= (data_index >= 0 && queue_write[data_index]) ? queue_wdata[data_index] : 32'hBAD0_BAD0;
+
+      if (hreadyout) begin
+        if (data_index >= 0) begin
+          queue_result[data_index] = hresp ? RESULT_ERROR : RESULT_OKAY;
+          queue_rdata[data_index] = hrdata;
+        end
+        data_error_cycles = 0;
+        data_index = -1;
+        if (next_index < queue_count) begin
+          hsel <= (queue_kind[next_index] != KIND_UNSELECTED);
+          haddr <= queue_addr[next_index];
+          hwrite <= queue_write[next_index];
+          hsize <= queue_size[next_index];
+          case (queue_kind[next_index])
+            KIND_IDLE: htrans <= 2'b00;
+            KIND_BUSY: htrans <= 2'b01;
+            default: htrans <= 2'b10;
+          endcase
+          if (queue_kind[next_index] == KIND_NONSEQ) begin
+            data_index = next_index;
+            queue_waits[data_index] = 0;
+          end else begin
+            queue_result[next_index] = RESULT_OKAY;
+          end
+          next_index = next_index + 1;
+        end else begin
+          hsel <= 1'b0;
+          htrans <= 2'b00;
+        end
+      end else if (data_index >= 0) begin
+        queue_waits[data_index] = queue_waits[data_index] + 1;
+      end
+    end
+  end
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %0t: %s", $time, message);
+  endtask
+
+  // Queue helpers
+  function automatic int push(input int kind, input logic write, input logic [16:0] address, input logic [2:0] size, input logic [31:0] data);
+    int index;
+    if (queue_count == QUEUE_SIZE) begin
+      $display("BENCH FAIL transfer queue full");
+      $finish;
+    end
+    index = queue_count;
+    queue_kind[index] = kind;
+    queue_write[index] = write;
+    queue_addr[index] = address;
+    queue_size[index] = size;
+    queue_wdata[index] = data;
+    queue_result[index] = RESULT_PENDING;
+    queue_rdata[index] = 32'd0;
+    queue_waits[index] = 0;
+    queue_first_error[index] = -1;
+    queue_count = queue_count + 1;
+    return index;
+  endfunction
+
+  function automatic int push_write(input logic [16:0] address, input logic [31:0] data);
+    return push(KIND_NONSEQ, 1'b1, address, 3'b010, data);
+  endfunction
+
+  function automatic int push_read(input logic [16:0] address);
+    return push(KIND_NONSEQ, 1'b0, address, 3'b010, 32'd0);
+  endfunction
+
+  task automatic wait_all();
+    int guard;
+    guard = 0;
+    while ((next_index < queue_count || data_index >= 0 || !queue_settled()) && guard < 4000) begin
+      hclk_cycles(1);
+      guard = guard + 1;
+    end
+    if (guard >= 4000) begin
+      fail("transfers did not finish");
+    end
+    hclk_cycles(1);
+  endtask
+
+  function automatic bit queue_settled();
+    for (int i = 0; i < queue_count; i++) begin
+      if (queue_result[i] == RESULT_PENDING) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic expect_result(input int index, input int result, input string what);
+    if (queue_result[index] != result) begin
+      fail($sformatf("%s: transfer %0d at %h ended %0d, expected %0d", what, index, queue_addr[index], queue_result[index], result));
+    end
+  endtask
+
+  task automatic expect_read(input int index, input logic [31:0] data, input string what);
+    expect_result(index, RESULT_OKAY, what);
+    if (queue_rdata[index] !== data) begin
+      fail($sformatf("%s: read of %h gave %h, expected %h", what, queue_addr[index], queue_rdata[index], data));
+    end
+  endtask
+
+  // The test side acts just after a rising edge, so that the master sees the
+  // change at the falling edge that follows.
+  task automatic hclk_cycles(input int count);
+    repeat (count) begin
+      @(posedge hclk);
+      #0.1;
+    end
+  endtask
+
+  // Resets
+  // hresetn rises just after an edge, so a transfer queued now is driven in
+  // the first cycle after the reset.
+  task automatic host_reset(input int cycles);
+    hclk_cycles(1);
+    hresetn = 1'b0;
+    hclk_cycles(cycles);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic wait_core_up();
+    int guard;
+    guard = 0;
+    while ((core_down !== 1'b0 || host_busy !== 1'b0) && guard < 200) begin
+      hclk_cycles(1);
+      guard = guard + 1;
+    end
+    if (guard >= 200) begin
+      fail("core_down or host_busy stuck");
+    end
+  endtask
+
+  // Staged 128-bit write as four quarters
+  task automatic write_word(input logic [16:0] address, input logic [127:0] data);
+    int index;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      index = push_write(address + 17'(4 * quarter), data[32 * quarter +: 32]);
+    end
+    wait_all();
+    expect_result(index, RESULT_OKAY, "word commit");
+  endtask
+
+  task automatic check_word(input logic [16:0] address, input logic [127:0] data, input string what);
+    int index [4];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      index[quarter] = push_read(address + 17'(4 * quarter));
+    end
+    wait_all();
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      expect_read(index[quarter], data[32 * quarter +: 32], what);
+    end
+  endtask
+
+  task automatic report_counts();
+    int count [4];
+    count = '{0, 0, 0, 0};
+    for (int i = 0; i < queue_count; i++) begin
+      count[queue_result[i]] = count[queue_result[i]] + 1;
+    end
+    $display("transfers %0d: okay %0d, error %0d, cut by hresetn %0d, core accesses %0d", queue_count, count[RESULT_OKAY], count[RESULT_ERROR], count[RESULT_RESET], core_accesses);
+  endtask
+
+  // Tests
+
+  task automatic test_basic();
+    int index [16];
+    int accesses;
+
+    // Registers
+    index[0] = push_write(17'h00010, 32'h1234_5678);
+    index[1] = push_write(17'h00FFC, 32'hCAFE_F00D);
+    index[2] = push_read(17'h00010);
+    index[3] = push_read(17'h00FFC);
+    index[4] = push_read(17'h00FF0);
+    wait_all();
+    expect_result(index[0], RESULT_OKAY, "register write");
+    expect_result(index[1], RESULT_OKAY, "register write");
+    expect_read(index[2], 32'h1234_5678, "register read");
+    expect_read(index[3], 32'hCAFE_F00D, "register read");
+    expect_result(index[4], RESULT_ERROR, "error from the core");
+
+    // Staged writes to both memories
+    write_word(17'h01230, 128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210);
+    write_word(17'h1ABC0, 128'hAAAA_0003_AAAA_0002_AAAA_0001_AAAA_0000);
+    check_word(17'h01230, 128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210, "control store word");
+    check_word(17'h1ABC0, 128'hAAAA_0003_AAAA_0002_AAAA_0001_AAAA_0000, "scratchpad word");
+
+    // Quarters 0 to 2 answer at once and reach nothing in the core
+    accesses = core_accesses;
+    index[0] = push_write(17'h10000, 32'h1111_0000);
+    index[1] = push_write(17'h10004, 32'h1111_0001);
+    index[2] = push_write(17'h10008, 32'h1111_0002);
+    wait_all();
+    for (int i = 0; i < 3; i++) begin
+      expect_result(index[i], RESULT_OKAY, "staged quarter");
+      if (queue_waits[index[i]] != 0) begin
+        fail("staged quarter took wait states");
+      end
+    end
+    if (core_accesses != accesses) begin
+      fail("staged quarter reached the core");
+    end
+
+    // The staging word is shared and kept, so quarter 3 alone commits it again
+    index[0] = push_write(17'h1004C, 32'h2222_0003);
+    wait_all();
+    check_word(17'h10040, 128'h2222_0003_1111_0002_1111_0001_1111_0000, "shared staging word");
+    index[0] = push_write(17'h01004, 32'h3333_0001);
+    index[1] = push_write(17'h0100C, 32'h3333_0003);
+    wait_all();
+    check_word(17'h01000, 128'h3333_0003_1111_0002_3333_0001_1111_0000, "partial staging");
+
+    // Unsupported transfers get ERROR and never reach the core
+    accesses = core_accesses;
+    index[0] = push(KIND_NONSEQ, 1'b0, 17'h00010, 3'b000, 32'd0);
+    index[1] = push(KIND_NONSEQ, 1'b1, 17'h00010, 3'b001, 32'd0);
+    index[2] = push(KIND_NONSEQ, 1'b1, 17'h01002, 3'b010, 32'd0);
+    index[3] = push(KIND_NONSEQ, 1'b0, 17'h00011, 3'b010, 32'd0);
+    index[4] = push(KIND_NONSEQ, 1'b0, 17'h00010, 3'b011, 32'd0);
+    index[5] = push_read(17'h02000);
+    index[6] = push_write(17'h0FFFC, 32'd5);
+    index[7] = push_write(17'h0800C, 32'd5);
+    index[8] = push_write(17'h02008, 32'd5);
+    wait_all();
+    for (int i = 0; i < 9; i++) begin
+      expect_result(index[i], RESULT_ERROR, "unsupported transfer");
+    end
+    if (core_accesses != accesses) begin
+      fail("unsupported transfer reached the core");
+    end
+
+    // IDLE, BUSY and unselected transfers take no wait states and change nothing
+    index[0] = push(KIND_IDLE, 1'b1, 17'h00010, 3'b010, 32'd0);
+    index[1] = push(KIND_BUSY, 1'b1, 17'h00010, 3'b010, 32'd0);
+    index[2] = push(KIND_UNSELECTED, 1'b1, 17'h00010, 3'b010, 32'd0);
+    index[3] = push_read(17'h00010);
+    wait_all();
+    expect_read(index[3], 32'h1234_5678, "register after idle transfers");
+    if (core_accesses != accesses + 1) begin
+      fail("idle transfer reached the core");
+    end
+
+    // Back-to-back traffic with a slow core
+    core_latency = 9;
+    for (int i = 0; i < 6; i++) begin
+      index[2 * i] = push_write(17'(17'h00100 + 4 * i), 32'(32'h5000_0000 + i));
+      index[2 * i + 1] = push_read(17'(17'h00100 + 4 * i));
+    end
+    wait_all();
+    for (int i = 0; i < 6; i++) begin
+      expect_read(index[2 * i + 1], 32'(32'h5000_0000 + i), "back-to-back");
+    end
+    core_latency = 0;
+    index[0] = push_read(17'h00104);
+    wait_all();
+    expect_read(index[0], 32'h5000_0001, "fast core");
+    core_latency = 2;
+  endtask
+
+  // hresetn alone, in mid-traffic at every offset, with a write and a read in
+  // the first cycle after it ends.
+  task automatic test_host_reset();
+    int index [4];
+    logic [16:0] address;
+    int taken = 0;
+    int latencies [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 20, 40};
+
+    // Idle reset, then a write and a read in the first cycle after it
+    hclk_cycles(1);
+    hresetn = 1'b0;
+    hclk_cycles(1);
+    index[0] = push_write(17'h00040, 32'hA5A5_0001);
+    index[1] = push_read(17'h00040);
+    hresetn = 1'b1;
+    wait_all();
+    expect_result(index[0], RESULT_OKAY, "write in the first cycle after hresetn");
+    expect_read(index[1], 32'hA5A5_0001, "read after hresetn");
+
+    // The staging word is cleared
+    void'(push_write(17'h01200, 32'h7777_0000));
+    void'(push_write(17'h01204, 32'h7777_0001));
+    wait_all();
+    host_reset(2);
+    void'(push_write(17'h0120C, 32'h7777_0003));
+    wait_all();
+    check_word(17'h01200, 128'h7777_0003_0000_0000_0000_0000_0000_0000, "staging after hresetn");
+
+    // A reset at each offset into an access, for short and long core
+    // latencies. The withdrawn access may or may not take effect, but the
+    // accesses in the first cycles after the reset must get their own answers.
+    foreach (latencies[which]) begin
+      core_latency = latencies[which];
+      for (int offset = 0; offset < 8; offset++) begin
+        address = 17'(17'h00200 + 4 * (8 * which + offset));
+        index[0] = push_write(17'h00400, 32'(32'hC000_0000 + offset));
+        wait_all();
+        index[0] = push_write(address, 32'(32'hD000_0000 + offset));
+        hclk_cycles(offset);
+        hresetn = 1'b0;
+        hclk_cycles(1);
+        if (offset % 2 == 0) begin
+          index[1] = push_write(17'h00400, 32'(32'hE000_0000 + offset));
+          index[2] = push_read(17'h00400);
+          index[3] = push_read(17'h00404);
+        end else begin
+          index[2] = push_read(17'h00404);
+          index[1] = push_write(17'h00400, 32'(32'hE000_0000 + offset));
+          index[3] = push_read(17'h00400);
+        end
+        hresetn = 1'b1;
+        wait_all();
+        expect_result(index[1], RESULT_OKAY, $sformatf("write after hresetn at offset %0d", offset));
+        if (offset % 2 == 0) begin
+          expect_read(index[2], 32'(32'hE000_0000 + offset), $sformatf("read after hresetn at offset %0d", offset));
+          expect_read(index[3], csr_store[17'h00404 >> 2], $sformatf("second read after hresetn at offset %0d", offset));
+        end else begin
+          expect_read(index[2], csr_store[17'h00404 >> 2], $sformatf("first read after hresetn at offset %0d", offset));
+          expect_read(index[3], 32'(32'hE000_0000 + offset), $sformatf("read after hresetn at offset %0d", offset));
+        end
+        if (core_writes_at.exists(address) && core_writes_at[address] > 1) begin
+          fail("withdrawn write performed twice");
+        end
+        if (core_writes_at.exists(address)) begin
+          taken = taken + 1;
+        end
+      end
+    end
+    $display("withdrawn writes that took effect: %0d of %0d", taken, 8 * $size(latencies));
+    core_latency = 2;
+  endtask
+
+  // core_rst_n alone: idle, while accesses arrive, in mid-traffic at every
+  // offset, the shortest pulse, and between quarter writes.
+  task automatic test_core_reset();
+    int index [8];
+    int accesses;
+    logic [16:0] address;
+    longint fall_cycle;
+    int worst;
+    int errored = 0;
+    int errored_taken = 0;
+    int short_errored = 0;
+
+    // Idle pulse, then an access as soon as core_down falls
+    index[0] = push_write(17'h00080, 32'h0BAD_CAFE);
+    wait_all();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    hclk_cycles(6);
+    core_rst_n = 1'b1;
+    while (core_down !== 1'b0) begin
+      hclk_cycles(1);
+    end
+    index[0] = push_read(17'h00080);
+    wait_all();
+    expect_read(index[0], 32'h0BAD_CAFE, "read in the first cycle after core_down falls");
+
+    // While the core is down, core accesses get ERROR at once and staging works
+    core_rst_n = 1'b0;
+    while (core_down !== 1'b1) begin
+      hclk_cycles(1);
+    end
+    accesses = core_accesses;
+    index[0] = push_read(17'h00080);
+    index[1] = push_write(17'h00080, 32'd1);
+    index[2] = push_write(17'h01300, 32'h4444_0000);
+    index[3] = push_write(17'h01304, 32'h4444_0001);
+    index[4] = push_write(17'h01308, 32'h4444_0002);
+    index[5] = push_write(17'h0130C, 32'h4444_0003);
+    index[6] = push_read(17'h01300);
+    wait_all();
+    expect_result(index[0], RESULT_ERROR, "read while core is down");
+    expect_result(index[1], RESULT_ERROR, "write while core is down");
+    expect_result(index[5], RESULT_ERROR, "commit while core is down");
+    expect_result(index[6], RESULT_ERROR, "memory read while core is down");
+    for (int i = 2; i < 5; i++) begin
+      expect_result(index[i], RESULT_OKAY, "staged quarter while core is down");
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (queue_waits[index[i]] > 1) begin
+        fail("access waited while core is down");
+      end
+    end
+    if (core_accesses != accesses) begin
+      fail("access reached a core in reset");
+    end
+    core_rst_n = 1'b1;
+    wait_core_up();
+    index[0] = push_write(17'h0130C, 32'h4444_0003);
+    wait_all();
+    check_word(17'h01300, 128'h4444_0003_4444_0002_4444_0001_4444_0000, "staging kept through a core reset");
+
+    // A core reset at each offset into a slow access
+    core_latency = 12;
+    worst = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      address = 17'(17'h00600 + 4 * offset);
+      index[0] = push_write(address, 32'(32'hF000_0000 + offset));
+      repeat (2 + offset) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      fall_cycle = hclk_cycle;
+      index[1] = push_read(17'h00404);
+      wait_all();
+      if (queue_result[index[0]] == RESULT_ERROR && queue_first_error[index[0]] >= 0) begin
+        if (queue_first_error[index[0]] - int'(fall_cycle) > worst) begin
+          worst = queue_first_error[index[0]] - int'(fall_cycle);
+        end
+      end
+      expect_result(index[1], RESULT_ERROR, "read while core is down");
+      hclk_cycles(3);
+      core_rst_n = 1'b1;
+      wait_core_up();
+      index[2] = push_read(17'h00404);
+      index[3] = push_read(address);
+      wait_all();
+      expect_read(index[2], csr_store[17'h00404 >> 2], "read after a core reset");
+      if (queue_result[index[0]] == RESULT_OKAY) begin
+        expect_read(index[3], 32'(32'hF000_0000 + offset), "write answered OKAY");
+      end else begin
+        errored = errored + 1;
+        if (core_writes_at.exists(address)) begin
+          errored_taken = errored_taken + 1;
+        end
+      end
+      if (core_writes_at.exists(address) && core_writes_at[address] > 1) begin
+        fail("write performed twice around a core reset");
+      end
+    end
+    $display("writes answered ERROR at a core reset: %0d of 24, of which %0d took effect", errored, errored_taken);
+    $display("FIGURE core_down_error_cycles %0d", worst);
+    if (worst > 5) begin
+      fail($sformatf("ERROR began %0d hclk cycles after core_rst_n fell", worst));
+    end
+
+    // A core reset at each core_clk offset into back-to-back traffic, so
+    // that it also meets accesses waiting on host_busy
+    for (int latency = 0; latency <= 2; latency += 2) begin
+      core_latency = latency;
+      for (int offset = 0; offset < 40; offset++) begin
+        address = 17'(17'h00800 + 4 * offset);
+        index[0] = push_write(address, 32'(32'h7000_0000 + offset + 64 * latency));
+        index[1] = push_read(17'h00404);
+        index[2] = push_read(17'h0040C);
+        index[3] = push_read(address);
+        repeat (offset) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        wait_all();
+        if (queue_result[index[1]] == RESULT_OKAY) begin
+          expect_read(index[1], csr_store[17'h00404 >> 2], "read in traffic at a core reset");
+        end
+        if (queue_result[index[2]] == RESULT_OKAY) begin
+          expect_read(index[2], csr_store[17'h0040C >> 2], "read in traffic at a core reset");
+        end
+        if (queue_result[index[3]] == RESULT_OKAY) begin
+          expect_read(index[3], 32'(32'h7000_0000 + offset + 64 * latency), "read back in traffic at a core reset");
+        end
+        core_rst_n = 1'b1;
+        wait_core_up();
+        index[3] = push_read(address);
+        wait_all();
+        if (queue_result[index[0]] == RESULT_OKAY) begin
+          expect_read(index[3], 32'(32'h7000_0000 + offset + 64 * latency), "write answered OKAY at a core reset");
+        end
+      end
+    end
+
+    // Shortest pulse (four core_clk cycles) during a write, then a read
+    // queued right behind it, at each offset
+    core_latency = 2;
+    for (int offset = 0; offset < 12; offset++) begin
+      address = 17'(17'h00700 + 4 * offset);
+      index[0] = push_write(17'h00408, 32'(32'h9000_0000 + offset));
+      wait_all();
+      index[0] = push_write(address, 32'(32'h8000_0000 + offset));
+      index[1] = push_read(17'h00408);
+      repeat (offset) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (4) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait_all();
+      if (queue_result[index[1]] == RESULT_OKAY) begin
+        expect_read(index[1], 32'(32'h9000_0000 + offset), "read next to a short core reset");
+      end
+      if (queue_result[index[0]] == RESULT_ERROR) begin
+        short_errored = short_errored + 1;
+      end
+      wait_core_up();
+      index[2] = push_read(17'h00408);
+      wait_all();
+      expect_read(index[2], 32'(32'h9000_0000 + offset), "read after a short core reset");
+      if (core_writes_at.exists(address) && core_writes_at[address] > 1) begin
+        fail("stale write performed after a short core reset");
+      end
+    end
+
+    $display("writes answered ERROR at a four-cycle core reset: %0d of 12", short_errored);
+
+    // A core reset between quarter writes leaves the staging word whole
+    index[0] = push_write(17'h1F000, 32'h6666_0000);
+    index[1] = push_write(17'h1F004, 32'h6666_0001);
+    wait_all();
+    core_rst_n = 1'b0;
+    hclk_cycles(4);
+    core_rst_n = 1'b1;
+    wait_core_up();
+    index[2] = push_write(17'h1F008, 32'h6666_0002);
+    index[3] = push_write(17'h1F00C, 32'h6666_0003);
+    wait_all();
+    check_word(17'h1F000, 128'h6666_0003_6666_0002_6666_0001_6666_0000, "core reset between quarters");
+  endtask
+
+  initial begin
+    string test;
+    int core_half_ps;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "basic";
+    end
+    if ($value$plusargs("core_half_ps=%d", core_half_ps)) begin
+      core_half = real'(core_half_ps) / 1000.0;
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = '0;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hwdata = '0;
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    for (int i = 0; i < 1024; i++) begin
+      csr_store[i] = 32'(i * 32'h0001_0003);
+    end
+    hclk_cycles(6);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_core_up();
+
+    case (test)
+      "basic": test_basic();
+      "host_reset": test_host_reset();
+      "core_reset": test_core_reset();
+      default: fail({"unknown test ", test});
+    endcase
+
+    hclk_cycles(4);
+    report_counts();
+    if (model_fault) begin
+      fail("core model saw a malformed or overlapping request");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200us;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
