@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the test cases under tests/cases/ from the reference model."""
 
+import argparse
 import os
 import random
 import sys
@@ -1034,6 +1035,10 @@ def case_random(name, seed, lanes=8):
     return case
 
 def main():
+    global CASES_DIR
+    parser = argparse.ArgumentParser(description="Write the test case folders.")
+    parser.add_argument("--out", default=CASES_DIR, help="folder for the case folders")
+    CASES_DIR = parser.parse_args().out
     cases = []
     workload, figure = case_workload()
     cases.append(workload)
