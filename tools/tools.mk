@@ -1,0 +1,23 @@
+# Tools of the flow and how the Makefile calls them
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis runs one Tcl script. A constraint that it can't apply is only a warning
+# there (SDC-002), so the stage fails on it afterwards.
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_LOG_CHECK = ! grep -n 'SDC-002' 
+
+# Layout stages are OpenROAD Tcl scripts.
+PNR_RUN = $(PNR) -exit
+
+# Equivalence of the stitched netlist with the RTL, scan held off
+EQUIV_RUN = sh tools/eqcheck.sh
+
+TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck.sh
+
+# The equivalence target under the checker's own name
+.PHONY: eqcheck
+eqcheck: equivalence
