@@ -1,0 +1,134 @@
+# Rawang-DSP implementation flow
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+TOP := rawang_dsp
+FLOW_DIR := build/flow
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+SDC := constraints/rawang_dsp.sdc
+SIGNOFF_CONFIG := signoff/rawang_dsp.toml
+DESIGN := design.json
+
+# Runs share the machine, so every stage is pinned.
+CPUS ?= 0-7
+THREADS ?= 8
+PIN := taskset -c $(CPUS)
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
+RTL_INCLUDES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('inc') or []))" 2>/dev/null)
+
+# Flops without a scan twin of the same polarity stay out of the netlist, and synthesis
+# uses no scan flop itself. The flow bars the same small cells as synthesis.
+SMALL_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
+UNSCANNABLE := DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(SMALL_CELLS) $(UNSCANNABLE) SDF*
+FLOW_DONT_USE := $(SMALL_CELLS) $(UNSCANNABLE)
+
+NETLIST := $(FLOW_DIR)/synth/$(TOP).v
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+export TOP FLOW_DIR THREADS PLATFORM_DIR RTL_FILES RTL_INCLUDES NETLIST
+export SDC_FILE := $(SDC)
+export SYNTH_DIR := $(FLOW_DIR)/synth
+export ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+STAGE := python3 scripts/stage.py --stamps $(STAMPS)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES)
+
+.PHONY: all synth floorplan scan gplace stitch place image check-stitch check-place \
+        check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow \
+        model-test signoff-function
+
+all: check-place image
+
+# Synthesis
+synth:
+	$(if $(strip $(RTL_FILES)),,$(error no RTL files: $(DESIGN) is missing or lists none))
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(STAGE) synth --inputs $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES) \
+	    --env DONT_USE_CELLS --outputs $(NETLIST) --log $(LOGS)/synth.log -- $(PIN) $(SYNTH_RUN)
+	$(SYNTH_LOG_CHECK) $(LOGS)/synth.log
+
+# Layout stages, each from the database of the one before
+floorplan: synth
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) floorplan --env DONT_USE_CELLS --inputs $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl \
+	    --outputs $(FLOW_DIR)/1_floorplan.odb --log $(LOGS)/1_floorplan.log -- $(PIN) $(PNR_RUN) flow/floorplan.tcl
+
+scan: floorplan
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) scan --env DONT_USE_CELLS --inputs $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl \
+	    --outputs $(FLOW_DIR)/2_scan.odb --log $(LOGS)/2_scan.log -- $(PIN) $(PNR_RUN) flow/scan_swap.tcl
+
+gplace: scan
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) gplace --env DONT_USE_CELLS --inputs $(FLOW_DIR)/2_scan.odb $(FLOW_COMMON) flow/global_place.tcl \
+	    --outputs $(FLOW_DIR)/3_gplace.odb --log $(LOGS)/3_gplace.log -- $(PIN) $(PNR_RUN) flow/global_place.tcl
+
+stitch: gplace
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) stitch --env DONT_USE_CELLS --inputs $(FLOW_DIR)/3_gplace.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
+	    --outputs $(FLOW_DIR)/4_stitch.odb $(FLOW_DIR)/4_stitch.v --log $(LOGS)/4_stitch.log -- $(PIN) $(PNR_RUN) flow/scan_stitch.tcl
+
+place: stitch
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) place --env DONT_USE_CELLS --inputs $(FLOW_DIR)/4_stitch.odb $(FLOW_COMMON) flow/place.tcl \
+	    --outputs $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def --log $(LOGS)/5_place.log -- $(PIN) $(PNR_RUN) flow/place.tcl
+
+image: place
+	$(STAGE) image --inputs $(FLOW_DIR)/5_place.def flow/image.tcl --outputs $(FLOW_DIR)/place.png \
+	    --log $(LOGS)/image.log -- env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_place.def \
+	    IMAGE_FILE=$(FLOW_DIR)/place.png openroad -exit -no_init flow/image.tcl
+
+# Checks on the stitched and the legalized design
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+          $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+check-stitch: stitch
+	CHECK_STAGE=4_stitch DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PIN) $(PNR_RUN) flow/checks.tcl > $(LOGS)/check_4_stitch.log 2>&1 \
+	    || { grep 'CHECK' $(LOGS)/check_4_stitch.log; exit 1; }
+	@grep 'CHECK PASS' $(LOGS)/check_4_stitch.log
+
+check-place: place
+	CHECK_STAGE=5_place DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PIN) $(PNR_RUN) flow/checks.tcl > $(LOGS)/check_5_place.log 2>&1 \
+	    || { grep 'CHECK' $(LOGS)/check_5_place.log; exit 1; }
+	@grep 'CHECK PASS' $(LOGS)/check_5_place.log
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/5_place.def --legal
+
+check-floorplan: stitch
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/4_stitch.def
+
+# The check must reject a small floorplan with known faults.
+check-floorplan-bad:
+	@if $(FLOORPLAN_CHECK) --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def --legal; then \
+	    echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	    echo "check_floorplan.py rejected the bad floorplan, as it must"; \
+	fi
+
+# Equivalence of the last netlist of the CI flow with the RTL
+equivalence: stitch
+	$(STAGE) equivalence --inputs $(FLOW_DIR)/4_stitch.v $(RTL_FILES) $(TOOL_FILES) scripts/remove_port.py \
+	    --log $(LOGS)/equivalence.log -- $(PIN) $(EQUIV_RUN) $(FLOW_DIR)/4_stitch.v $(SYNTH_DIR)/stages \
+	    $(FLOW_DIR)/equivalence $(RTL_FILES)
+
+# Constraints and taps by the sign-off command, on the stitched placement
+early: stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_stitch.def
+
+# CI: synthesis through global placement and stitching, then the checks
+ci-flow: stitch check-stitch check-floorplan check-floorplan-bad
+
+# Model and the cases it generates; a rerun must give the committed files
+model-test:
+	python3 -m pytest -q model/test_model.py
+	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
+	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def build/cases tests/cases
+
+# Testbench on the RTL, as the sign-off command runs it
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+ci:
+	scripts/ci_steps.sh model-test signoff-function ci-flow equivalence early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/4_stitch.v $(STAMPS) $(LOGS) \
+	    $(FLOW_DIR)/equivalence $(FLOW_DIR)/reports

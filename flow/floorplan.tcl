@@ -1,0 +1,150 @@
+# Floorplan: outline, macros, pins, taps, reserved tracks, power grid
+
+source flow/settings.tcl
+source flow/setup.tcl
+source flow/rules.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design_top
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline from macros plus cells, with every flop counted at its scan twin's size
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} { set master [$db findMaster $twin] }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_target [expr {($macro_area + $cell_area) / $target_utilization}]
+
+set site_width 0.054
+set row_height 0.27
+set core_height [expr {$row_height * round(sqrt($core_target / $aspect_ratio) / $row_height)}]
+set core_width [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um" \
+    $macro_area $cell_area $core_width $core_height]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros
+#
+# The west column holds the control store in the north row. Each of the four word slices
+# has bank 0 and 1 in the north row and bank 2 and 3 in the south row, data pins facing the
+# slice's spine, and the north row flipped so that address, enable and clock face the band.
+set ram_width 16.72
+set ram_height 84.0
+set slice_pitch [expr {($core_width - $west_column_width) / 4}]
+set north_row [expr {$core_top - $ram_height}]
+
+proc index_of {name group} {
+    if {[regexp "${group}(?:\\\\?\\\[(\\d+)\\\\?\\\]|_(\\d+)_)" $name -> bracketed plain]} {
+        return [expr {$bracketed ne "" ? $bracketed : $plain}]
+    }
+    error "no $group index in $name"
+}
+
+set placements {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 {
+            set slice [index_of $name g_slice]
+            set bank [index_of $name g_bank]
+            set slice_left [expr {$core_left + $west_column_width + $slice * $slice_pitch}]
+            set slice_right [expr {$slice_left + $slice_pitch - $macro_back_gap}]
+            switch $bank {
+                0 { lappend placements [list $inst $slice_left $north_row R180] }
+                1 { lappend placements [list $inst [expr {$slice_right - $ram_width}] $north_row MX] }
+                2 { lappend placements [list $inst $slice_left $core_bottom MY] }
+                3 { lappend placements [list $inst [expr {$slice_right - $ram_width}] $core_bottom R0] }
+            }
+        }
+        fakeram_256x64 {
+            if {[string match *u_cstore_ram_hi* $name]} {
+                set control_high $inst
+            } else {
+                set control_low $inst
+            }
+        }
+    }
+}
+# The control store stacks down from the top edge, high half first.
+lappend placements [list $control_high $core_left [expr {$core_top - $ram_height / 2}] R180]
+lappend placements [list $control_low $core_left $north_row R180]
+
+foreach placement $placements {
+    lassign $placement inst x y orient
+    set name [$inst getName]
+    set limit [expr {$inst eq $control_low ? [[$control_high getBBox] yMin] : [[$block getCoreArea] yMax]}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -allow_overlap
+    # Snapping the pins to the tracks can push a flush macro past its neighbour or the core edge.
+    while {[[$inst getBBox] yMax] > $limit} {
+        set y [expr {$y - 0.048}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -allow_overlap
+    }
+}
+
+# Keep-outs around the macros, as hard blockages so that global placement sees them too
+set halo [expr {round($macro_halo * $dbu)}]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+# Rows, halos and taps. Rows narrower than a tap step are dropped, so that no cell
+# can land out of a tap's reach.
+tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo \
+    -row_min_width $min_row_width
+
+# Pins
+#
+# core_clk and core_rst_n sit at the southwest corner. Stream in takes the west edge and
+# stream out the east edge, both beside the band; the AHB, hclk and scan pins sit on the
+# south edge of the host column.
+set band_bottom [expr {$core_bottom + $ram_height + $macro_halo}]
+set band_top [expr {$north_row - $macro_halo}]
+set host_end [expr {$core_left + $west_column_width}]
+
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$core_left + 0.6}] 0.0] \
+    -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$core_left + 1.2}] 0.0] \
+    -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region "left:$band_bottom-$band_top"
+set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region "right:$band_bottom-$band_top"
+set_io_pin_constraint -pin_names [get_ports {hclk hresetn h* scan_*}] \
+    -region "bottom:[expr {$core_left + 2.4}]-$host_end"
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Reserved tracks
+reserve_tracks
+
+# Power grid
+source flow/power.tcl
+
+save_stage 1_floorplan
