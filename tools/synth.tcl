@@ -27,7 +27,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Design
 set includes {}
 foreach folder $::env(RTL_INCLUDES) { lappend includes -include $folder }
-read_rtl -top $top {*}$includes {*}$::env(RTL_FILES)
+set parameters {}
+if {[info exists ::env(LANES)]} { lappend parameters -parameter LANES=$::env(LANES) }
+read_rtl -top $top {*}$includes {*}$parameters {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
