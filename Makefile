@@ -1,6 +1,7 @@
 # Rawang-DSP implementation flow
 
 include tools/tools.mk
+-include scripts/checks.mk
 .DEFAULT_GOAL := all
 
 TOP := rawang_dsp
