@@ -77,6 +77,11 @@ image: place
 	    --log $(LOGS)/image.log -- env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_place.def \
 	    IMAGE_FILE=$(FLOW_DIR)/place.png openroad -exit -no_init flow/image.tcl
 
+# The README's picture, committed with this target as its generator
+readme-image: place
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_place.def IMAGE_FILE=doc/images/placed.png \
+	    IMAGE_RESOLUTION=0.5 openroad -exit -no_init flow/image.tcl > $(LOGS)/readme_image.log 2>&1
+
 # Checks on the stitched and the legalized design
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
     --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

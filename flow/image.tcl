@@ -17,4 +17,7 @@ foreach net [$block getNets] {
 }
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+# Microns per pixel; the README's small picture uses a coarser one.
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} { set resolution $::env(IMAGE_RESOLUTION) }
+save_image -resolution $resolution $::env(IMAGE_FILE)
