@@ -1,7 +1,7 @@
 Design review of the plan
 =========================
 
-The plan was reviewed from the requirements and the plan alone, before design work, by working concrete cases through it. Every finding below is fixed in ``plan.rst`` or ``interface.rst``. The last column names the test or run that covers the finding and whether it has been run yet.
+The plan was reviewed from the requirements and the plan alone, before design work, by working concrete cases through it. Every finding below is fixed in ``plan.rst`` or ``interface.rst``. The last column names the test or run that covers the finding. Every bench run named there passes in the sign-off bench on the RTL, and the runs under ``runs/`` are recorded there. Items marked "not yet run" are open.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - moderate
      - ``LANES`` = 7 leaves a lane without its I/Q partner, and 6 gives a word that does not divide the row.
      - ``LANES`` takes 8 or 4 only.
-     - elaboration check in ``rawang_dsp``; synthesis at 4 recorded beside 8 (not yet run)
+     - elaboration check in ``rawang_dsp``; synthesis at 4 recorded beside 8 in ``runs/lanes.rst``
    * - R11
      - moderate
      - With ``scan_en`` held at 1 in the flow, gated registers lose their clock in the timer, so shift hold into them is never repaired.
@@ -91,7 +91,7 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - moderate
      - The size estimate left out SRAM input hold, shift hold and the tree, and undercounted datapath flops.
      - Estimate corrected; ``LANES`` is set on the synthesized count plus the additions measured at the first placement.
-     - first placement's cell count and the ``LANES`` decision in ``runs/``
+     - first placement's cell count (run ``place_03``) and the ``LANES`` decision in ``runs/lanes.rst``
    * - R17
      - minor
      - 64,000 um2 is 49%, not 48%, and the macro rows left about 2 um for each gap.
@@ -101,4 +101,4 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - minor
      - The VWR position was stated three ways, which changes row-bus lengths and clock branches.
      - Row logic sits in the band between the spine mouths, VWR bits in the macros' pin order.
-     - placed timing of the load path at the first placement
+     - placed timing of the load path at the first placement (run ``place_03``, all paths met with ideal clocks)
