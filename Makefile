@@ -1,7 +1,7 @@
 # Rawang-DSP implementation flow
 
 include tools/tools.mk
--include scripts/checks.mk
+include scripts/checks.mk
 .DEFAULT_GOAL := all
 
 TOP := rawang_dsp
@@ -126,14 +126,14 @@ ci-flow: stitch check-stitch check-floorplan check-floorplan-bad
 model-test:
 	python3 -m pytest -q model/test_model.py
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def build/cases tests/cases
+	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def -x checks build/cases tests/cases
 
 # Testbench on the RTL, as the sign-off command runs it
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 ci:
-	scripts/ci_steps.sh model-test signoff-function ci-flow equivalence early
+	scripts/ci_steps.sh model-test signoff-function ci-flow equivalence early check-scan check-reset check-rules checks-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/4_stitch.v $(STAMPS) $(LOGS) \

@@ -1,0 +1,149 @@
+Project checks
+==============
+
+The sign-off command covers timing, layout and the testbench for Rawang-DSP. Four properties of this block are left for us to check: all scan chains shift, no control output is unknown after reset, the layout keeps the three manufacturability rules, and the ``core_clk`` tree meets its insertion and skew targets. Each one has a short script in ``scripts/`` and a make target, and each was seen to fail on a bad input kept in ``tests/cases/checks/``. A check also fails when it cannot run, for example on a missing file, a line it cannot parse or a simulation that stops before its last report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 33 25
+
+   * - target
+     - script
+     - input
+     - bad input (target)
+   * - ``check-scan``
+     - ``scan_shift.py``
+     - stitched netlist ``build/flow/4_stitch.v``, or the final one given as ``SCAN_NETLIST``
+     - ``scan_bad.v`` (``check-scan-bad``)
+   * - ``check-reset``
+     - ``reset_x.py``
+     - the RTL listed in ``design.json``
+     - ``reset_bad.patch`` (``check-reset-bad``)
+   * - ``check-rules``
+     - ``check_rules.tcl``
+     - placed database ``5_place.odb``, padding and bands only
+     - ``rules_bad.def`` and the placed database (``check-rules-bad``)
+   * - ``check-rules-routed``
+     - ``check_rules.tcl``
+     - routed database (``ROUTED_DATABASE``, ``7_route.odb`` by default), all three rules
+     -
+   * - ``check-clock``
+     - ``check_clock.tcl``
+     - database with the tree built (``CLOCK_DATABASE``, ``6_cts.odb`` by default), with its SPEF as ``CLOCK_SPEF`` once routed
+     - ``clock_bad.def`` (``check-clock-bad``)
+
+``make checks`` runs the four checks and ``check-floorplan``, and ``make checks-bad`` runs the bad cases. A bad case passes only when its check fails with the failure that the input was made for. Logs and simulation files go to ``build/checks/``.
+
+Scan shift
+----------
+
+The chains are traced in the netlist, from each ``scan_out`` back to its ``scan_in`` through buffers and inverters, so that the lengths come from the netlist and not from the stitching report. The ASAP7 scan flop has only a QN output, so each flop inverts. A chain of n flops and k inverters therefore shifts its pattern out inverted when n + k is odd. Any other cell on the path, a loop or a scan flop in no chain fails the check.
+
+The simulator then runs the netlist from X with the kit's cell models and no cell timing. Both clocks run together at the 10 ns shift period with ``scan_en`` at 1, and the other inputs are held at 0. Each chain gets a random pattern (fixed seed) as long as the longest chain plus 128 bits, changed at the falling edge. ``scan_out`` is compared after each rising edge from the one that fills the chain, so a chain that is one flop shorter or longer than traced fails on about half of the bits. The macros use the testbench's models, and the kit's model of the clock gate runs as it is.
+
+The check says nothing about capture with ``scan_en`` at 0, ATPG coverage or shift timing. Hold in the shift mode is for sign-off timing.
+
+Reset
+-----
+
+The simulator runs the RTL from X in four states. Both resets are asserted from time zero and held for four cycles of their own clock with the clock running, as the interface specification requires (section Resets). ``core_rst_n`` is then released asynchronously, and ``hresetn`` 50 ps after an ``hclk`` edge. The two clocks start 370 ps apart. Control inputs are idle (``s_axis_tvalid``, ``m_axis_tready``, ``hsel``, ``htrans`` and ``scan_en`` at 0, ``hready`` at 1), and the data inputs (``s_axis_tdata``, ``haddr``, ``hwrite``, ``hsize``, ``hwdata``, ``scan_in``) are driven X.
+
+From the release on, all outputs except ``m_axis_tdata`` and ``hrdata`` is sampled at each falling edge of both clocks for 64 ``hclk`` cycles, and any X or Z bit fails. The port list is read from the top module, so a new port is checked without a change to the script. This is the four-state run of design review item R8.
+
+A reset of one domain alone, traffic around a reset and the netlist are left to the testbench and to the sign-off command's gate-level runs.
+
+Manufacturability rules
+-----------------------
+
+The script reads a database (or a DEF) reports each exception on a line of its own, and exits non-zero on any.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - rule
+     - how it is judged
+   * - padding
+     - A standard cell whose master has five or more pins besides the supplies (the SDFH scan flops included) must have the site on each side free of any cell but filler. Filler is LEF class CORE SPACER, which includes the decap cells. A tap cell or a macro in that site is an exception. A site beyond the end of a row counts as empty.
+   * - bands
+     - M6 and M7 tracks are counted from the first track at or above the core's lower (M6) or left (M7) edge. Tracks 0 to 63 of every 256 are reserved, and a band runs from half a pitch before its first track to half a pitch past its last. Any wire, via enclosure or special wire of a signal, clock or supply net that overlaps a band is an exception.
+   * - clock
+     - The tree is traced from the ``core_clk`` port through all cells that are not a register or a macro. A net that drives such a cell (a buffer, an inverter or a clock gate) is an upper net. Its routing must stay on M5 to M7, except for shapes below M5 that lie within 1 um of one of the net's pins. An upper net without routing is an exception.
+
+The clock rule can only be judged once the tree is built and routed. Until then the script prints that it was not judged, and it fails when it is asked to judge the rule, which is what ``check-rules-routed`` does. The script does not check the non-default rule (double width and spacing) on the upper nets, and it leaves spacing and DRC to the router's checker.
+
+Clock tree
+----------
+
+The database is timed at SS with the committed constraints, their 5% derates and propagated clocks. Parasitics come from the SPEF when one is given, otherwise from the placement estimate, and the result line says which. The sinks are all register and macro clock pins that ``core_clk`` reaches, so the 18 SRAM clock pins count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - figure
+     - measured as
+     - limit
+   * - insertion delay
+     - latest rising arrival over the sinks
+     - 350 ps
+   * - skew
+     - latest minus earliest arrival over all sinks, which is stricter than the skew between launch and capture registers
+     - 80 ps
+   * - SLVT share
+     - SLVT cells over all standard cells, without taps, filler and decap cells
+     - 25%
+
+A tree counts as built when a buffer or an inverter stands between the port and every sink. Without one the check fails with the number of sinks that have none above them. The utilization of 48% at the floorplan is held by ``scripts/check_floorplan.py`` in ``check-floorplan`` and is not measured here. The ``hclk`` tree, the fast corner and clock slew are left to the sign-off command.
+
+Results on the placed design
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 50 12
+
+   * - check
+     - input
+     - figures
+     - verdict
+   * - scan shift
+     - ``4_stitch.v``
+     - 16 chains, 15 of 592 or 593 flops on ``core_clk`` and one of 337 on ``hclk``, 9,228 flops, 2,324 bits compared, none wrong
+     - PASS
+   * - reset
+     - RTL
+     - 0 of 5 checked outputs unknown, 257 samples
+     - PASS
+   * - rules
+     - ``5_place.odb``
+     - padding 0 exceptions over 22,258 cells, bands 0 exceptions (supply only, no signal routing yet), clock not judged
+     - PASS
+   * - clock tree
+     - ``5_place.odb``
+     - no tree yet: none of the 8,909 sinks has a buffer above it, SLVT 10.1% (4,120 of 40,610 cells)
+     - FAIL
+
+The clock tree check is meant for the database of the tree stage, and it fails on the placed one as it must. Its figures rest on the placement estimate until the routed database and its SPEF are checked.
+
+Seen to fail
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bad input
+     - what the check reported
+   * - ``scan_bad.v``
+     - Two short chains. The clock gate of chain 0 has its test enable tied low, so the two flops behind it never shift. The trace passes, and the simulation finds 129 of 129 bits wrong on chain 0 and none on chain 1.
+   * - ``reset_bad.patch``
+     - Removes the reset of ``spare_valid`` in ``stream_out``. ``m_axis_tvalid`` is X at the first sample after the release (12.1 ns) and the check fails.
+   * - ``rules_bad.def``
+     - A scan flop abutting an inverter and another abutting a tap cell, a VDD strap on M7 and a signal wire on M6 inside the first bands, and a ``core_clk`` wire running 6 um on M4 away from any pin. Exactly these five exceptions are reported, and the compliant neighbours, straps and clock net beside them are not.
+   * - ``5_place.odb`` with the clock rule asked for
+     - Fails as asked for but not judged, since no upper ``core_clk`` net is routed.
+   * - ``clock_bad.def``
+     - A root buffer feeding four flops and a chain of 16 SLVT buffers to a fifth. Insertion 388 ps, skew 357 ps and SLVT 72.7% all fail.
+
+The reset patch applies to the current ``stream_out.sv``. It has to be renewed when that part of the file changes, and the target then fails on the patch, not on the check.
