@@ -30,6 +30,13 @@ OP_WAIT = 0x6
 OP_WAIT_OUT = 0x7
 OP_EXPECT_PERF = 0x8
 OP_IDLE_CHECK = 0x9
+OP_PERF_IDENTITY = 0xA
+OP_GATE = 0xB
+
+STREAM_IN = 0
+STREAM_OUT = 1
+NO_GATE = 0xFFFFFFFF
+STALL_BITS = {"stall_vwr": 1, "stall_split": 2, "stall_in": 4, "stall_out": 8}
 
 FLAG_IDLE = 1
 FLAG_SIZE = 2
@@ -69,7 +76,8 @@ class Case:
         self.name = name
         self.dsp = Dsp(lanes)
         self.inputs = list(inputs)
-        self.dsp.feed_input(self.inputs)
+        self.fed = 0
+        self.feed()
         self.script = []
         self.meta = [0, 0, 0, 0, 0]
 
@@ -132,6 +140,29 @@ class Case:
     def expect_perf(self, *names):
         for name in names:
             self._op(OP_EXPECT_PERF, PERF_ADDR[name], self.dsp.perf[name], ALL)
+
+    def perf_identity(self, jumps, nonzero=()):
+        mask = 0
+        for name in nonzero:
+            mask |= STALL_BITS[name]
+        self._op(OP_PERF_IDENTITY, 0, jumps, mask)
+
+    # The model takes every beat at once, so stream gates and the ring states that
+    # they cause are written into the script without asking the model.
+
+    def feed(self, beats=None):
+        end = len(self.inputs) if beats is None else beats
+        self.dsp.feed_input(self.inputs[self.fed:end])
+        self.fed = max(self.fed, end)
+
+    def gate(self, stream, beats=None):
+        self._op(OP_GATE, stream, NO_GATE if beats is None else beats)
+
+    def expect_read(self, addr, value, mask=ALL):
+        self._op(OP_READ, addr, value, mask)
+
+    def expect_poll(self, addr, value, mask):
+        self._op(OP_POLL, addr, value, mask)
 
     # Composite host work
 
@@ -869,11 +900,26 @@ def case_loops():
 
 # Scratchpad banks under stream traffic
 
+BANKS_LATE_ORIGIN = 0x20
+BANKS_LATE_ROWS = 4
+BANKS_FILL_ORIGIN = 0x30
+BANKS_FILL_SOURCE = 16
+BANKS_FILL_SOURCES = 8
+BANKS_FILL_BASE = 64
+BANKS_FILL_LEN = 960
+BANKS_FILL_EXTRA = 16
+BANKS_RELEASE_ROWS = 24
+BANKS_DRAIN_MARGIN = 100
+BANKS_COMMITS_CHECKED = 120
+BANKS_HOST_ROWS = list(range(0, 16)) + list(range(24, 64))
+
+
 def case_banks():
     rng = random.Random(6006)
     rows_in = 16
     beats = [random_word(rng) for _ in range(4 * rows_in)]
     case = Case("banks", inputs=beats)
+    case.gate(STREAM_IN, len(beats))
     for row in range(16, 32):
         case.write_row(row, [random_word(rng) for _ in range(4)])
 
@@ -917,10 +963,95 @@ def case_banks():
     case.read_row(87 + case.dsp.sreg[0])
     case.read(REG_IN_COUNT)
     case.read(REG_OUT_COUNT)
+    banks_late_input(case, rng)
+    banks_full_output(case, rng)
     case.meta = [3, 5, 0, 0, 0]
-    if case.dsp.out_beats != beats:
-        raise ModelError("banks: output differs from input")
+
+    rows = range(BANKS_FILL_SOURCE, BANKS_FILL_SOURCE + BANKS_FILL_SOURCES)
+    sources = [join_lanes(word) for row in rows for word in case.dsp.spad[row]]
+    filled = (BANKS_FILL_LEN + BANKS_FILL_EXTRA) // BANKS_FILL_SOURCES * sources
+    if case.dsp.out_beats != case.inputs + filled:
+        raise ModelError("banks: output differs from the input and the fill rows")
     return case
+
+
+def banks_late_input(case, rng):
+    """A program that pops rows which arrive only after it has been held on the empty ring."""
+    case.inputs += [random_word(rng) for _ in range(4 * BANKS_LATE_ROWS)]
+    program = Program(BANKS_LATE_ORIGIN)
+    arm = program.emit()
+    program.emit()
+    program.emit()
+    start = program.emit(load(0, ring=True))
+    program.emit(jump(program.pc + 1))
+    end = program.emit(store(0, ring=True))
+    program.patch(arm, **loop(0, start, end, BANKS_LATE_ROWS))
+    program.emit(halt())
+    case.load_program(program)
+
+    case.feed()
+    case.write(REG_START_PC, BANKS_LATE_ORIGIN)
+    case.write(REG_CTRL, CTRL_START)
+    case.expect_poll(REG_STATUS, 0x9, 0xB)
+    case.wait(40)
+    case.gate(STREAM_IN)
+    case.poll(REG_STATUS, STATUS_HALTED_DRAINED, 0x7)
+    case.perf_identity(BANKS_LATE_ROWS, ["stall_in"])
+    case.expect_perf("words", "simd")
+    case.wait_out(len(case.dsp.out_beats))
+
+
+def banks_full_output(case, rng):
+    """Fills a large output ring behind a closed sink, then drains it under host writes."""
+    program = Program(BANKS_FILL_ORIGIN)
+    arm = program.emit()
+    program.emit()
+    program.emit()
+    start = program.emit(load(1, agu=3, post=True))
+    end = program.emit(store(1, ring=True))
+    program.patch(arm, **loop(0, start, end, BANKS_FILL_LEN + BANKS_FILL_EXTRA))
+    program.emit(halt())
+    case.load_program(program)
+    case.configure([
+        (REG_IN_LEN, 0),
+        (agu_reg(3, "base"), BANKS_FILL_SOURCE), (agu_reg(3, "stride"), 1),
+        (agu_reg(3, "len"), BANKS_FILL_SOURCES), (agu_reg(3, "offset"), 0),
+        (REG_OUT_BASE, BANKS_FILL_BASE), (REG_OUT_LEN, BANKS_FILL_LEN),
+    ])
+
+    # The program pushes more rows than the ring holds, so it is held on the full ring
+    held = len(case.dsp.out_beats)
+    case.gate(STREAM_OUT, held)
+    case.write(REG_START_PC, BANKS_FILL_ORIGIN)
+    case.write(REG_CTRL, CTRL_START)
+    case.expect_poll(REG_STATUS, 0x11, 0x13)
+    case.expect_read(REG_STATUS, 0x11, 0x17)
+    case.expect_read(REG_OUT_COUNT, BANKS_FILL_LEN)
+
+    # Enough rows leave for the rest of the pushes, then the sink closes again
+    case.gate(STREAM_OUT, held + 4 * BANKS_RELEASE_ROWS)
+    case.poll(REG_STATUS, STATUS_HALTED_DRAINED, 0x7)
+    case.perf_identity(0, ["stall_out"])
+    case.expect_perf("words", "simd")
+    case.expect_read(REG_STATUS, 0x06, 0x17)
+
+    # Host commits into every bank while the output stream reads the ring. Every word
+    # is committed once, in random order and after random idle cycles, so that the
+    # commits meet the row reads at many phases and a lost write is never overwritten.
+    case.gate(STREAM_OUT)
+    targets = [(row, word) for row in BANKS_HOST_ROWS for word in range(4)]
+    rng.shuffle(targets)
+    for quarter in (1, 2):
+        case.write(spad_addr(0, 0, quarter), rng.getrandbits(32))
+    for index, (row, word) in enumerate(targets):
+        case.write(spad_addr(row, word, 0), rng.getrandbits(32))
+        case.write(spad_addr(row, word, 3), rng.getrandbits(32), idle=rng.random() < 0.5)
+        if index == BANKS_COMMITS_CHECKED - 1:
+            case.idle_check(len(case.dsp.out_beats) - 4 * BANKS_DRAIN_MARGIN)
+    case.wait_out(len(case.dsp.out_beats))
+    for row in BANKS_HOST_ROWS:
+        case.read_row(row)
+    case.read(REG_OUT_COUNT)
 
 
 # Random programs

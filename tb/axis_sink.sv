@@ -21,6 +21,7 @@ module axis_sink
   longint       gap_every;
   bit           enabled;
   bit           force_ready;
+  longint       gate;
   longint       cycle;
 
   bit           waiting;
@@ -32,6 +33,7 @@ module axis_sink
     gap_every = 0;
     enabled = 0;
     force_ready = 0;
+    gate = -1;
     cycle = 0;
     waiting = 0;
     tready = 0;
@@ -53,6 +55,15 @@ module axis_sink
 
   task automatic restart();
     received = 0;
+    gate = -1;
+  endtask
+
+  // Ready stays low once this many beats have arrived, and a negative count lifts the gate
+  task automatic set_gate(longint beats);
+    @(negedge core_clk);
+    gate = beats;
+    if (gate >= 0 && received >= gate && !force_ready)
+      tready = 0;
   endtask
 
   // Ready high at once and until released, to offer a transfer in every cycle
@@ -92,7 +103,8 @@ module axis_sink
       end
 
       #(DRIVE_DELAY_NS);
-      tready = force_ready || (enabled && !(gap_every > 0 && cycle % gap_every == gap_every - 1));
+      tready = force_ready || (enabled && (gate < 0 || received < gate)
+                               && !(gap_every > 0 && cycle % gap_every == gap_every - 1));
     end
   end
 

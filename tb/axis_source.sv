@@ -19,6 +19,7 @@ module axis_source
   int           accepted;
   longint       gap_every;
   bit           enabled;
+  longint       gate;
   longint       cycle;
 
   initial begin
@@ -27,6 +28,7 @@ module axis_source
     accepted = 0;
     gap_every = 0;
     enabled = 0;
+    gate = -1;
     cycle = 0;
     tvalid = 0;
     tdata = 0;
@@ -49,7 +51,14 @@ module axis_source
   // Start again from the first beat; used only while the core is in reset
   task automatic restart();
     index = 0;
+    gate = -1;
     tvalid = 0;
+  endtask
+
+  // No new beat is offered once this many have been accepted, and a negative count lifts the gate
+  task automatic set_gate(longint beats);
+    @(negedge core_clk);
+    gate = beats;
   endtask
 
   // Valid is dropped one cycle in every gap_every, but never while a beat waits for ready
@@ -65,7 +74,7 @@ module axis_source
       #(DRIVE_DELAY_NS);
       if (tvalid && !tready)
         continue;
-      if (enabled && index < count && !(gap_every > 0 && cycle % gap_every == gap_every - 1)) begin
+      if (enabled && index < count && (gate < 0 || index < gate) && !(gap_every > 0 && cycle % gap_every == gap_every - 1)) begin
         tvalid = 1;
         tdata = file_words[index + 1];
       end

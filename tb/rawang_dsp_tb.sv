@@ -7,7 +7,7 @@ module rawang_dsp_tb;
   localparam int        HOST_WORDS = 65536;
   localparam bit [31:0] ID_VALUE = 32'h5244_0108;
   localparam int        WAIT_OUT_LIMIT = 200000;
-  localparam int        POLL_LIMIT = 200000;
+  localparam int        POLL_LIMIT = 20000;
   localparam int        DRAIN_LIMIT = 200000;
   localparam int        QUIET_CYCLES = 200;
   localparam real       RESET_DRIVE_NS = 0.2;
@@ -155,14 +155,16 @@ module rawang_dsp_tb;
   end
 
   // Watchdog
+  int script_word = -1;
+
   initial begin
     longint limit_ns;
 
     limit_ns = 300000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
-    bench_fail($sformatf("watchdog: run still going after %0d ns (%0d of %0d beats out, %0d host accesses done)",
-                         limit_ns, sink.received, sink.count, host.completed));
+    bench_fail($sformatf("watchdog: run still going after %0d ns (%0d of %0d beats out, %0d host accesses done, host.hex word %0d)",
+                         limit_ns, sink.received, sink.count, host.completed, script_word));
   end
 
   // Case files
@@ -291,6 +293,28 @@ module rawang_dsp_tb;
     end
   endtask
 
+  // PERF_CYCLES of a run from START to a HALT word against its words, stalls and jumps
+  task automatic check_perf_identity(int jumps, bit [3:0] nonzero, int word);
+    bit [31:0] counter[PERF_COUNT];
+    longint    expected;
+    string     stalls[4] = '{"PERF_STALL_VWR", "PERF_STALL_SPLIT", "PERF_STALL_IN", "PERF_STALL_OUT"};
+
+    for (int index = 0; index < PERF_COUNT; index++) begin
+      host_read(REG_PERF_BASE + 32'(4 * index), counter[index]);
+      $display("%t perf %s %0d", $realtime, register_name(REG_PERF_BASE + 32'(4 * index)), counter[index]);
+    end
+
+    expected = 2 + longint'(counter[2]) + 2 * longint'(jumps);
+    for (int stall = 0; stall < 4; stall++) begin
+      expected += longint'(counter[3 + stall]);
+      if (nonzero[stall] && counter[3 + stall] == 0)
+        bench_fail($sformatf("host.hex word %0d: expected %s above 0, seen 0", word, stalls[stall]));
+    end
+    if (longint'(counter[0]) != expected)
+      bench_fail($sformatf("host.hex word %0d: expected PERF_CYCLES %0d (2 + words + stalls + 2 x %0d jumps), seen %0d",
+                           word, expected, jumps, counter[0]));
+  endtask
+
   // Flags: idle cycle before, other size, unaligned address
   function automatic void apply_flags(ref host_request_t request, input bit [15:0] flags, input int word);
     request.idle_before = flags[0];
@@ -314,6 +338,7 @@ module rawang_dsp_tb;
     for (int word = 0; word < HOST_WORDS; word++) begin
       {op, flags, addr, data, mask} = host_script[word];
       bus_lock.get(1);
+      script_word = word;
 
       case (op)
         OP_END: begin
@@ -372,6 +397,21 @@ module rawang_dsp_tb;
           if (sink.received > int'(data))
             bench_fail($sformatf("host.hex word %0d, idle check: expected at most %0d output beats, seen %0d",
                                  word, data, sink.received));
+        end
+
+        OP_PERF_IDENTITY: begin
+          host.drain();
+          check_perf_identity(int'(data), mask[3:0], word);
+        end
+
+        OP_GATE: begin
+          host.drain();
+          if (addr > 1)
+            bench_fail($sformatf("host.hex word %0d, gate: stream %0d is neither 0 (s_axis) nor 1 (m_axis)", word, addr));
+          if (addr == 0)
+            source.set_gate(data == NO_GATE ? -1 : longint'(data));
+          else
+            sink.set_gate(data == NO_GATE ? -1 : longint'(data));
         end
 
         default:

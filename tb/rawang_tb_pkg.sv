@@ -30,16 +30,18 @@ package rawang_tb_pkg;
   } host_result_t;
 
   // Script operations
-  localparam bit [15:0] OP_END         = 16'h0000;
-  localparam bit [15:0] OP_WRITE       = 16'h0001;
-  localparam bit [15:0] OP_READ        = 16'h0002;
-  localparam bit [15:0] OP_WRITE_ERR   = 16'h0003;
-  localparam bit [15:0] OP_READ_ERR    = 16'h0004;
-  localparam bit [15:0] OP_POLL        = 16'h0005;
-  localparam bit [15:0] OP_WAIT        = 16'h0006;
-  localparam bit [15:0] OP_WAIT_OUT    = 16'h0007;
-  localparam bit [15:0] OP_EXPECT_PERF = 16'h0008;
-  localparam bit [15:0] OP_IDLE_CHECK  = 16'h0009;
+  localparam bit [15:0] OP_END           = 16'h0000;
+  localparam bit [15:0] OP_WRITE         = 16'h0001;
+  localparam bit [15:0] OP_READ          = 16'h0002;
+  localparam bit [15:0] OP_WRITE_ERR     = 16'h0003;
+  localparam bit [15:0] OP_READ_ERR      = 16'h0004;
+  localparam bit [15:0] OP_POLL          = 16'h0005;
+  localparam bit [15:0] OP_WAIT          = 16'h0006;
+  localparam bit [15:0] OP_WAIT_OUT      = 16'h0007;
+  localparam bit [15:0] OP_EXPECT_PERF   = 16'h0008;
+  localparam bit [15:0] OP_IDLE_CHECK    = 16'h0009;
+  localparam bit [15:0] OP_PERF_IDENTITY = 16'h000A;
+  localparam bit [15:0] OP_GATE          = 16'h000B;
 
   // Register offsets
   localparam bit [31:0] REG_ID         = 32'h00000;
@@ -64,6 +66,8 @@ package rawang_tb_pkg;
 
   localparam bit [31:0] STATUS_RUNNING = 32'h1;
   localparam bit [31:0] STATUS_HALTED  = 32'h2;
+
+  localparam bit [31:0] NO_GATE = 32'hFFFF_FFFF;
 
   localparam int PERF_COUNT = 7;
 
