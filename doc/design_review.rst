@@ -51,7 +51,7 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - moderate
      - A unit whose clock gate is closed in reset keeps its power-up state, because every reset is synchronous.
      - Every clock-gate enable is ORed with its domain's reset.
-     - four-state reset simulation; gate-level runs from random and all-ones starts (not yet run)
+     - four-state reset simulation of the RTL (``make check-reset``, in CI); gate-level runs from random and all-ones starts (not yet run)
    * - R9
      - moderate
      - A word that stores VWR 2 and reads A and B from two words of VWR 2 makes three accesses in one slot, and only two issue cycles were allowed.
@@ -66,7 +66,7 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - moderate
      - With ``scan_en`` held at 1 in the flow, gated registers lose their clock in the timer, so shift hold into them is never repaired.
      - The flow's constraints leave ``scan_en`` free, and only the sign-off modes fix it.
-     - sign-off timing in ``shift`` at the fast corner; scan shift simulation through every chain (not yet run)
+     - scan shift simulation through every chain of the stitched netlist (``make check-scan``, in CI); sign-off timing in ``shift`` at the fast corner (not yet run)
    * - R12
      - minor
      - A core reset between the second and third quarter writes clears core-side staging, and the word is committed half reset.
