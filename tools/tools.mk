@@ -21,3 +21,7 @@ TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck.sh
 # The equivalence target under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# Procs over the router's own commands, sourced by every layout stage
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+TOOL_FILES += tools/layout_hooks.tcl
