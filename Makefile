@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include scripts/checks.mk
+include flow/handoff.mk
 .DEFAULT_GOAL := all
 
 TOP := rawang_dsp
@@ -36,9 +37,9 @@ export SYNTH_DIR := $(FLOW_DIR)/synth
 export ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 STAGE := python3 scripts/stage.py --stamps $(STAMPS)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES)
 
-.PHONY: all synth floorplan scan gplace stitch place image check-stitch check-place \
+.PHONY: all synth floorplan scan gplace stitch place cts repair groute route eco fill gds final-image signoff image check-stitch check-place \
         check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow \
         model-test signoff-function
 
@@ -72,14 +73,66 @@ place: stitch
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) place --env DONT_USE_CELLS --inputs $(FLOW_DIR)/4_stitch.odb $(FLOW_COMMON) flow/place.tcl \
 	    --outputs $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def --log $(LOGS)/5_place.log -- $(PIN) $(PNR_RUN) flow/place.tcl
 
+# Stages behind the tree time both corners.
+TREE_ENV := CORNERS='slow fast' DONT_USE_CELLS='$(FLOW_DONT_USE)'
+TREE_STAGE := $(TREE_ENV) $(STAGE)
+TREE_COMMON := $(FLOW_COMMON) flow/clock_report.tcl
+
+cts: place
+	$(TREE_STAGE) cts --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/5_place.odb $(TREE_COMMON) flow/cts.tcl \
+	    --outputs $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/6_cts.def --log $(LOGS)/6_cts.log -- $(PIN) $(PNR_RUN) flow/cts.tcl
+
+repair: cts
+	$(TREE_STAGE) repair --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/6_cts.odb $(TREE_COMMON) flow/repair.tcl \
+	    --outputs $(FLOW_DIR)/7_repair.odb $(FLOW_DIR)/7_repair.def --log $(LOGS)/7_repair.log -- $(PIN) $(PNR_RUN) flow/repair.tcl
+
+groute: repair
+	$(TREE_STAGE) groute --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/7_repair.odb $(TREE_COMMON) flow/global_route.tcl \
+	    --outputs $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/8_groute.def --log $(LOGS)/8_groute.log -- $(PIN) $(PNR_RUN) flow/global_route.tcl
+
+route: groute
+	$(TREE_STAGE) route --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/8_groute.odb $(TREE_COMMON) flow/route.tcl \
+	    --outputs $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_route.def --log $(LOGS)/9_route.log -- $(PIN) $(PNR_RUN) flow/route.tcl
+
+eco: route
+	$(TREE_STAGE) eco --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/9_route.odb $(TREE_COMMON) flow/eco.tcl \
+	    --outputs $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def --log $(LOGS)/9_eco.log -- $(PIN) $(PNR_RUN) flow/eco.tcl
+
+fill: eco
+	$(TREE_STAGE) fill --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/9_eco.odb $(TREE_COMMON) flow/fill.tcl \
+	    --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def --log $(LOGS)/10_fill.log -- $(PIN) $(PNR_RUN) flow/fill.tcl
+
+# GDS: the routed DEF merged with the cells' layouts; the SRAMs have none and stay black boxes.
+PYTHON_EXE ?= python3
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+gds: fill
+	$(STAGE) gds --inputs $(FLOW_DIR)/final.def scripts/gds_merge.py --outputs $(FLOW_DIR)/final.gds --log $(LOGS)/gds.log -- \
+	    $(PIN) $(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(LAYOUT_LEF) --gds $(CELL_GDS) --allow-empty fakeram_256x128 fakeram_256x64 --out $(FLOW_DIR)/final.gds
+
+final-image: fill
+	$(STAGE) final-image --inputs $(FLOW_DIR)/final.def flow/image.tcl --outputs $(FLOW_DIR)/final.png \
+	    --log $(LOGS)/final_image.log -- env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def \
+	    IMAGE_FILE=$(FLOW_DIR)/final.png openroad -exit -no_init flow/image.tcl
+
+# Sign-off of the routed design, one run at a time
+signoff: gds
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4; status=$$?; \
+	$(MAKE) --no-print-directory checks check-rules-routed SCAN_NETLIST=$(FLOW_DIR)/final.v \
+	    CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef ROUTED_DATABASE=$(FLOW_DIR)/final.odb || status=1; \
+	exit $$status
+
 image: place
 	$(STAGE) image --inputs $(FLOW_DIR)/5_place.def flow/image.tcl --outputs $(FLOW_DIR)/place.png \
 	    --log $(LOGS)/image.log -- env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_place.def \
 	    IMAGE_FILE=$(FLOW_DIR)/place.png openroad -exit -no_init flow/image.tcl
 
 # The README's picture, committed with this target as its generator
-readme-image: place
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_place.def IMAGE_FILE=doc/images/placed.png \
+readme-image: fill
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=doc/images/routed.png \
 	    IMAGE_RESOLUTION=0.5 openroad -exit -no_init flow/image.tcl > $(LOGS)/readme_image.log 2>&1
 
 # Checks on the stitched and the legalized design
@@ -130,7 +183,7 @@ model-test:
 
 # Testbench on the RTL, as the sign-off command runs it
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
 	scripts/ci_steps.sh model-test signoff-function ci-flow equivalence early check-scan check-reset check-rules checks-bad

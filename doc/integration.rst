@@ -82,4 +82,4 @@ The block has 16 scan chains: 15 on ``core_clk`` and one on ``hclk`` (``scan_in[
 Hand-off views
 --------------
 
-The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. They are built by the Makefile from a signed-off run. None has been delivered yet, since the block is not routed.
+The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. The views built so far come from a run that is not signed off, so they are preliminary.

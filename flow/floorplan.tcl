@@ -27,14 +27,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($macro_area + $cell_area) / $target_utilization}]
 
-set site_width 0.054
-set row_height 0.27
-set core_height [expr {$row_height * round(sqrt($core_target / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
-puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um" \
-    $macro_area $cell_area $core_width $core_height]
+# The outline was fixed at RTL freeze from this count at the target utilization.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um, utilization %.2f%%" \
+    $macro_area $cell_area $core_width $core_height \
+    [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -72,3 +72,41 @@ proc scan_twin {name} {
     if {[regsub {^DFFLQN(x[0-9]+)_} $name {SDFL\1_} twin]} { return $twin }
     return ""
 }
+
+# core_clk nets above the leaf: every net of the tree that feeds a buffer, inverter or gate,
+# from the port on, gets M5 to M7 and the double width and spacing rule.
+proc clock_rule_nets {} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set feeds_tree 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [[$iterm getInst] findITerm SI] ne "NULL"} continue
+                set feeds_tree 1
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+            if {$feeds_tree} { lappend found $net }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc apply_clock_rule {} {
+    set tech [[ord::get_db] getTech]
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $::clock_rule_name] eq "NULL"} {
+        create_ndr -name $::clock_rule_name -width $::clock_rule_width -spacing $::clock_rule_spacing
+    }
+    set nets [clock_rule_nets]
+    foreach net $nets { assign_ndr -ndr $::clock_rule_name -net [$net getName] }
+    clock_net_layers [lmap net $nets { $net getName }] {*}$::clock_layers
+    puts "clock rule: [llength $nets] core_clk nets on [join $::clock_layers -] with $::clock_rule_name"
+    return $nets
+}

@@ -3,3 +3,15 @@ place_01,stitch,,,,0.100,,,,stitching stopped: a synchronizer's second stage has
 place_02,place,20.0,0.0,18.6,0.100,,6746.2,39371,first full placement of the RTL (LANES 8)
 place_03,place,25.6,0.0,18.3,0.100,,6917.9,39725,updated RTL; cell counts for the LANES decision
 lanes_4,synth,,,,,,4321,30605,LANES decision: 4-lane synthesis for comparison (runs/lanes.rst)
+place_04,place,13.1,0.0,,0.100,,6827.7,40545,placement guided by the data flow: host column, west and east ends of the band (runs/place_04.rst)
+place_05,place,11.3,0.0,,0.100,,7095.1,42833,row logic of each slice between its spine walls (runs/place_04.rst)
+route_01,fill,35.0,0.0,-14.9,0,1,7300.0,44388,hand-built clock tree first routed: insertion 367 ps and skew 95 ps; hold fails at FF (runs/route_01.rst)
+route_02,fill,23.5,0.0,-10.3,0,1,7496.6,46611,larger upper-tree buffers and hold repair on the global route; slower (runs/route_01.rst)
+route_03,eco,21.8,0.0,7.9,0,2,7497.4,46836,slice regions and routed ECO; a short stopped extraction (runs/route_01.rst)
+route_04,fill,17.9,0.0,6.4,0,1,7572.6,47491,wider slice regions; skew 103 ps (runs/route_01.rst)
+route_05,fill,13.4,0.0,9.1,0,1,7661.1,48210,taps shared out by weight: skew 60 ps and insertion 358 ps (runs/route_05.rst)
+route_06,fill,11.7,0.0,7.3,0,1,7542.8,47527,upper tree back to x16f and x12f; signed off as signoff_01 (runs/route_05.rst)
+route_07,fill,12.6,0.0,5.3,0,1,,,no buffer for the free registers: insertion 343 ps (runs/route_05.rst)
+route_08,fill,24.5,0.0,9.8,0,1,7615.6,47880,hub as two buffers: insertion 344 ps and skew 67 ps (runs/route_05.rst)
+route_09,fill,28.4,0.0,8.8,0,1,7630.3,48490,a buffer on every port: insertion 348 ps and skew 69 ps (runs/signoff_01.rst)
+signoff_01,signoff,44.1,0.0,7.3,0,1,7542.8,47527,whole sign-off of route_06: FAIL on structure, electrical, routing and record (runs/signoff_01.rst)

@@ -10,7 +10,7 @@ CHECK_LOG = $(CHECK_OUT).log
 SCAN_NETLIST ?= $(FLOW_DIR)/4_stitch.v
 RULES_DATABASE ?= $(FLOW_DIR)/5_place.odb
 RULES_JUDGED ?= padding bands
-ROUTED_DATABASE ?= $(FLOW_DIR)/7_route.odb
+ROUTED_DATABASE ?= $(FLOW_DIR)/final.odb
 CLOCK_DATABASE ?= $(FLOW_DIR)/6_cts.odb
 CLOCK_SPEF ?=
 

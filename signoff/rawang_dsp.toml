@@ -1,9 +1,14 @@
 include = "signoff/rawang_dsp.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rawang_dsp.v"
-def = "build/flow/final.def"
+synth = "$flow/synth/rawang_dsp.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -53,3 +58,10 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin into the core_clk and hclk reset synchronizers"
+
+# AHB-Lite: NONSEQ and SEQ are served alike, and IDLE and BUSY both get a zero-wait OKAY,
+# so the slave decodes a transfer from htrans[1] alone.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and IDLE and BUSY alike, so only htrans[1] is read"
