@@ -166,6 +166,11 @@ Outline
 
 The requirements fix the outline at a width to height of 1.25 and a starting utilization of 48%, counted as macros plus standard cells over the core area. The macros take 16 x 16.72 x 84 um plus 2 x 16.72 x 42 um = 23,876 um2. With the planned 8,000 um2 of cells after scan, the core is (23,876 + 8,000) / 0.48 = 66,400 um2, which at 1.25:1 is 288 by 230 um. The outline is recomputed from the measured cell area of the first full synthesis and fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit bae7831, the last commit that changed ``rtl/``. The outline that 48% gives from the measured cell area is a core of 280.80 by 224.64 um (63,079 um2) inside a die of 282.96 by 226.80 um (64,175 um2), measured at the floorplan of run ``place_03``, where the macros (23,876 um2) and the cells at their scan-twin size (6,438 um2) fill 47.97% of the core. The core is 1.250 times as wide as it is high. From freeze on the flow keeps this outline, and a later RTL change needs a reason from a report, a review or a failing test.
+
 Arrangement
 ~~~~~~~~~~~
 
