@@ -2,7 +2,7 @@
 
 # Layer range of single nets; the stock command sets it only for a whole class of nets.
 proc clock_net_layers {nets low high} {
-    if {[llength $nets]} { set_net_routing -layers $low-$high {*}$nets }
+    if {[llength $nets]} { set_net_routing -layers $low-$high $nets }
 }
 
 # Evens out the leaf trees below the hand-built taps by cell sizes, clocks only.
