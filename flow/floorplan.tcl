@@ -86,14 +86,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The control store stacks down from the top edge, high half first.
-lappend placements [list $control_high $core_left [expr {$core_top - $ram_height / 2}] R180]
-lappend placements [list $control_low $core_left $north_row R180]
+# The control store stacks down from the top edge, high half first. The low half's rd_out[0]
+# sits one M4 track below its top edge, so the halves are kept two M4 pitches apart to let
+# the router reach that pin clear of the high half's obstruction.
+set control_height [expr {double([[$control_high getMaster] getHeight]) / $dbu}]
+set control_gap [expr {2.0 * [[[$db getTech] findLayer M4] getPitch] / $dbu}]
+lappend placements [list $control_high $core_left [expr {$core_top - $control_height}] R180]
+lappend placements [list $control_low $core_left [expr {$core_top - 2 * $control_height - $control_gap}] R180]
 
 foreach placement $placements {
     lassign $placement inst x y orient
     set name [$inst getName]
-    set limit [expr {$inst eq $control_low ? [[$control_high getBBox] yMin] : [[$block getCoreArea] yMax]}]
+    set limit [[$block getCoreArea] yMax]
+    if {$inst eq $control_low} {
+        set limit [expr {[[$control_high getBBox] yMin] - round($control_gap * $dbu)}]
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -allow_overlap
     # Snapping the pins to the tracks can push a flush macro past its neighbour or the core edge.
     while {[[$inst getBBox] yMax] > $limit} {

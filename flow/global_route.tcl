@@ -8,11 +8,11 @@ source flow/clock_report.tcl
 load_tree_stage 7_repair
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-apply_clock_rule
+set clock_nets [apply_clock_rule]
 
 set reports $build_dir/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/8_groute_congestion.rpt -verbose
+global_route_clocks_first $clock_nets -congestion_report_file $reports/8_groute_congestion.rpt -verbose
 
 # Hold again on the routed estimate, where the clock wires have their real layers, then
 # the moved and new cells are routed in place.

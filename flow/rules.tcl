@@ -110,3 +110,16 @@ proc apply_clock_rule {} {
     puts "clock rule: [llength $nets] core_clk nets on [join $::clock_layers -] with $::clock_rule_name"
     return $nets
 }
+
+# Global route of the clock rule's nets ahead of the rest. The router treats a net's layer
+# range as a preference, and where the reserved bands close M6 it runs clock wire along M2
+# to M4. The rule's nets are therefore routed alone, with the signal layers narrowed to the
+# clock layers, and the other nets are then routed around them incrementally.
+proc global_route_clocks_first {nets args} {
+    set_routing_layers -signal [join $::clock_layers -] -clock [join $::clock_layers -]
+    set_nets_to_route [lmap net $nets { $net getName }]
+    global_route
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+    global_route -start_incremental
+    global_route -end_incremental {*}$args
+}

@@ -15,3 +15,5 @@ route_07,fill,12.6,0.0,5.3,0,1,,,no buffer for the free registers: insertion 343
 route_08,fill,24.5,0.0,9.8,0,1,7615.6,47880,hub as two buffers: insertion 344 ps and skew 67 ps (runs/route_05.rst)
 route_09,fill,28.4,0.0,8.8,0,1,7630.3,48490,a buffer on every port: insertion 348 ps and skew 69 ps (runs/signoff_01.rst)
 signoff_01,signoff,44.1,0.0,7.3,0,1,7542.8,47527,whole sign-off of route_06: FAIL on structure, electrical, routing and record (runs/signoff_01.rst)
+route_10,gds,28.4,0.0,8.8,0,1,7630.3,48490,flow of commit 1dd9e11 rebuilt from synthesis: the same figures as route_09 in 8.5 minutes
+route_11,gds,28.8,0.0,5.4,0,0,7599.2,47843,control-store halves apart and the clock rule's nets routed first: no router marker and no clock-rule exception (runs/route_11.rst)

@@ -4,7 +4,7 @@ Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio bas
 
 ![Routed design, run route_09](doc/images/routed.png)
 
-The picture shows the routed design of run `route_09`: two macro rows with their data pins facing the spines, the control store in the northwest column, and the logic and clock tree in the middle band.
+The picture, made by `make readme-image`, shows the routed design of run `route_09`: two macro rows with their data pins facing the spines, the control store in the northwest column, and the logic and clock tree in the middle band.
 
 **Status: not signed off.** The design is routed to GDS, and the whole sign-off has run on it. The open items stand in `signoff/pending`: one router marker at a control-store pin, the clock-layer rule on the upper `core_clk` nets, and the recorded figures. The RTL is frozen at commit bae7831 (see `doc/plan.rst`).
 
