@@ -51,7 +51,7 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - moderate
      - A unit whose clock gate is closed in reset keeps its power-up state, because every reset is synchronous.
      - Every clock-gate enable is ORed with its domain's reset.
-     - four-state reset simulation of the RTL (``make check-reset``, in CI); gate-level runs from random and all-ones starts (not yet run)
+     - four-state reset simulation of the RTL (``make check-reset``, in CI); gate-level runs of every bench run from random and all-ones starts (sign-off ``gatesim``, passed in ``signoff_01``)
    * - R9
      - moderate
      - A word that stores VWR 2 and reads A and B from two words of VWR 2 makes three accesses in one slot, and only two issue cycles were allowed.
@@ -66,7 +66,7 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - moderate
      - With ``scan_en`` held at 1 in the flow, gated registers lose their clock in the timer, so shift hold into them is never repaired.
      - The flow's constraints leave ``scan_en`` free, and only the sign-off modes fix it.
-     - scan shift simulation through every chain of the stitched netlist (``make check-scan``, in CI); sign-off timing in ``shift`` at the fast corner (not yet run)
+     - scan shift simulation through every chain of the stitched netlist (``make check-scan``, in CI); sign-off timing in ``shift`` at the fast corner (hold +7.3 ps in ``signoff_01``)
    * - R12
      - minor
      - A core reset between the second and third quarter writes clears core-side staging, and the word is committed half reset.
@@ -76,17 +76,17 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - serious
      - Taps on a band spine fed from its west end see 170 ps at stream-in and 300 ps at the far slice, 130 ps of skew.
      - Trunk to the band's midpoint, then a one-dimensional H-tree to eight taps of equal wire length.
-     - insertion and skew measurement at SS with macro pins; sign-off clocks check (not yet run)
+     - the project's clock check at SS with macro pins (route_11: insertion 327.8 ps, skew 59.0 ps); sign-off ``clocks`` (passed in ``signoff_01``)
    * - R14
      - serious
      - Control-store macros in the middle of the band leave about 1,000 horizontal tracks for about 960 crossing wires.
      - Control store in the west column of the north row; every band cut keeps M1 to M4 open.
-     - global route of the first full pass, overflow and congestion map (not yet run)
+     - global route of every routed run, no overflow (runs ``route_01`` to ``route_11``)
    * - R15
      - moderate
      - The M5 to M7 rule also covers the levels below each tap, and a gate driving a 128-bit section breaks the 60 ps clock slew limit.
      - Every ``core_clk`` net driving a buffer or gate gets M5 to M7 after the tree is built, and a gate drives at most 32 flops.
-     - rule script on the routed database; sign-off clock slew (not yet run)
+     - rule script on the routed database (``make check-rules-routed``: no exception on route_11); sign-off clock slew (55 ps in ``signoff_01``)
    * - R16
      - moderate
      - The size estimate left out SRAM input hold, shift hold and the tree, and undercounted datapath flops.
