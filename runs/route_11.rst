@@ -48,4 +48,12 @@ Two causes showed in the guides. The layer-range hook passed the nets to the rou
 
 Timing is from the flow's own extraction. The detailed route took eight times as long, since the double-width clock wires now crowd M6, and global-route congestion rose a little (9.9% of the die above 100%, from 8.6%). Hold at FF is now 0.4 ps above the 5 ps hold margin of the flow.
 
-Not run on route_11: the whole sign-off. The whole run ``signoff_02`` judged route_10, the layout of the flow before this change.
+A partial sign-off on route_11 (``--only slack,clocks,electrical``) passed all three checks::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+
+with setup slack +40.0 ps, hold slack +6.6 ps, a mean clock latency of 294.6 ps, clock skew 36.0 ps, port skew 15.4 ps and clock slew 51.1 ps as the sign-off counts them.
+
+Not run on route_11: the whole sign-off, and so its DRC, LVS, routing, IR and gate-level checks. The whole run ``signoff_02`` judged route_10, the layout of the flow before this change.
