@@ -6,7 +6,7 @@ Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio bas
 
 The picture, made by `make readme-image`, shows the routed design of run `route_11`: two macro rows with their data pins facing the spines, the control store in the northwest column, and the logic and clock tree in the middle band.
 
-**Status: not signed off.** The committed flow (run `route_11`) builds the design to GDS. Whole sign-off runs have judged the two layouts before it: `signoff_01` on `route_06`, and `signoff_02`, with `--record`, on `route_10`. Both passed timing in both modes at SS, TT and FF, as well as clocks, LVS and IR drop. On `route_11` only `slack`, `clocks` and `electrical` have run, and all three passed. The router check and the project's rule script are clean there. Its whole run is the next work. The open items stand in `signoff/pending`. The RTL is frozen at commit bae7831 (see `doc/plan.rst`).
+**Status: not signed off.** The committed flow (run `route_11`) builds the design to GDS. Whole sign-off runs have judged the two layouts before it: `signoff_01` on `route_06`, and `signoff_02`, with `--record`, on `route_10`. Both passed timing in both modes at SS, TT and FF, clocks, DRC, LVS and IR drop. `signoff_02` missed only the one router marker that `route_11` clears, and its own record row (`runs/signoff_02.rst`). On `route_11` only `slack`, `clocks` and `electrical` have run, and all three passed. The router check and the project's rule script are clean there. Its whole run is the next work. The open items stand in `signoff/pending`. The RTL is frozen at commit bae7831 (see `doc/plan.rst`).
 
 ## Targets
 
@@ -23,15 +23,15 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 | core_clk skew | at most 80 ps | 59.0 ps with macro pins (36.0 ps at the registers) | project clock check and sign-off `clocks` on `route_11` |
 | outline | 1.25:1, 48% starting utilization | core 280.80 x 224.64 um, 48.0% at the floorplan, fixed at RTL freeze | `place_03`, `doc/plan.rst` |
 | signal layers | M1 to M7, M8 and M9 for power | no signal above M7 | `signoff_01`, `signoff_02` |
-| static IR drop | at most 3% per rail | 2.24% (15.7 mV), estimate | `signoff_01` |
+| static IR drop | at most 3% per rail | 2.24% (15.7 mV), estimate | `signoff_01`, `signoff_02` |
 | SLVT share | at most 25% of instances | 9.8% | `route_10`, project clock check |
 | size | about 50,000 cells, 18 macros | 47,843 cells, 36,840 synthesized | `route_11`, `runs/lanes.rst` |
 | throughput | 0.9 SIMD operations per cycle, streaming real FIR | 0.9697 | bench run `test=workload` |
 | load-to-use | at most 5 cycles | 3 cycles | bench run `test=hazards` against the model |
 | manufacturability rules | clock layers, padding, reserved bands | no exception | `make check-rules-routed` on `route_11` |
-| DRC, LVS | no class of error beyond a stock block's | passed | `signoff_01` |
+| DRC, LVS | no class of error beyond a stock block's | passed | `signoff_01`, `signoff_02` |
 
-`runs/signoff_01.rst` and `runs/route_11.rst` have the report lines and the changes between the runs.
+`runs/signoff_01.rst`, `runs/signoff_02.rst` and `runs/route_11.rst` have the report lines and the changes between the runs.
 
 ## Using it
 
