@@ -76,9 +76,9 @@ set_output_delay {*}$host_edge -min 0 [get_ports {scan_out[15]}]
 
 # core_rst_n, southwest corner
 #
-# The reset is asynchronous at the pin. It enters a reset synchronizer and also forces
-# s_axis_tready and m_axis_tvalid low directly. The zero input delay only starts its paths;
-# the bound below is what times them.
+# The reset is asynchronous at the pin and reaches only the reset synchronizers, one in
+# each clock domain. The zero input delay only starts its paths; the bound below is what
+# times them.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # An asynchronous input is bounded to one core_clk period from the pin.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]

@@ -37,6 +37,8 @@ Clocks and resets
 
 ``core_rst_n`` is asynchronous at the pin and must be held low for at least four ``core_clk`` cycles with the clock running. ``hresetn`` follows the AHB rule: it is released on an ``hclk`` edge and is timed as an AHB input. Each reset acts on its own domain only.
 
+The stream handshakes ``s_axis_tready`` and ``m_axis_tvalid`` come from ``core_clk`` registers and the synchronized reset, never from the pin, so a reset of the cluster alone gives the front end and the channel decoder only synchronous edges. They close right after the second ``core_clk`` edge with ``core_rst_n`` low. At power-up they are undefined until that edge, so the front end and the channel decoder must be held in reset until ``core_clk`` has made two edges with ``core_rst_n`` low. A power-up sequence that holds them in reset as long as the cluster, four cycles with the clock running, meets this.
+
 Timing budgets
 --------------
 

@@ -149,7 +149,7 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
      - ``IN_HIST``
      - config
      - 0
-     - [10:0] history depth, rows kept after they are popped; less than ``IN_LEN``
+     - [10:0] history depth, popped rows kept, the row popped last included; less than ``IN_LEN``
    * - 0x02C
      - ``IN_COUNT``
      - RO
@@ -505,7 +505,7 @@ Each VWR takes one access a cycle. A word is held at issue while either rule bel
 1. It reads a VWR (store, ``a_load`` or ``b_load``) that an earlier word will still write in cycle t+1 or later (load or write-back).
 2. It loads a VWR that an earlier write-back will still write in cycle t+3 or later.
 
-Rule 1 covers both the read-after-write interlock and two accesses in one slot. Rule 2 keeps a load from landing before an earlier write-back to the same VWR. A write-back never waits, since no earlier word can use slot t+6. Reads never conflict with earlier words.
+Rule 1 covers both the read-after-write interlock and two accesses in one slot. Rule 2 keeps a load from landing before an earlier write-back to the same VWR. A word's own write-back never holds its load. The load lands first at t+3 and the write-back then replaces its word at t+6, so a word that loads row R into VWR 0 and writes back to word 2 leaves VWR 0 holding R with word 2 replaced. A write-back never waits, since no earlier word can use slot t+6. Reads never conflict with earlier words.
 
 Split issue
 ~~~~~~~~~~~
@@ -523,7 +523,7 @@ Streams
 Input ring
 ~~~~~~~~~~
 
-Beats are packed into rows in arrival order: beat ``4k`` to ``4k+3`` form one row, beat ``4k+j`` in word ``j``. When a row's four beats have arrived it is written to the next row of the input ring, provided that the ring has room: ``IN_COUNT + IN_HIST < IN_LEN``. Otherwise the row waits inside the cluster and ``s_axis_tready`` falls once the internal buffers are full. ``IN_COUNT`` rises when the row is written and falls when the sequencer pops it. A popped row is therefore kept for at least ``IN_HIST`` further pops before it can be overwritten, which lets a program read older rows again by address. A load that pops an empty ring holds the word at issue until a row arrives. A row written in cycle ``c`` can be popped by a word issued in cycle ``c+1``. The input stream accepts a beat every cycle while the ring has room. At most eight beats are held inside the cluster beyond the rows written to the ring.
+Beats are packed into rows in arrival order: beat ``4k`` to ``4k+3`` form one row, beat ``4k+j`` in word ``j``. When a row's four beats have arrived it is written to the next row of the input ring, provided that the ring has room: ``IN_COUNT + IN_HIST < IN_LEN``. Otherwise the row waits inside the cluster and ``s_axis_tready`` falls once the internal buffers are full. ``IN_COUNT`` rises when the row is written and falls when the sequencer pops it. ``IN_HIST`` therefore counts the popped rows that are kept, the row popped last included, which lets a program read them again by address. A program that reads the row it popped last and the ``h`` rows before it sets ``IN_HIST`` = ``h`` + 1. For example, with ``IN_LEN`` = 4, ``IN_HIST`` = 2 and a source that keeps the ring full, the third pop keeps the second and third stream rows, and the fifth row may then overwrite the first.  A load that pops an empty ring holds the word at issue until a row arrives. A row written in cycle ``c`` can be popped by a word issued in cycle ``c+1``. The input stream accepts a beat every cycle while the ring has room. At most eight beats are held inside the cluster beyond the rows written to the ring.
 
 Output ring
 ~~~~~~~~~~~
@@ -554,7 +554,7 @@ Every access is completed with an AHB response. Wait states are inserted while a
    * - any access that needs the core while ``core_clk`` is in reset
      - ERROR
 
-The staging word is shared by both memories and keeps whatever was last written to each quarter, so a word is written with the quarters that the host wrote most recently, in any order and at any address. The staging word is cleared by ``hresetn``. ERROR is the two-cycle AHB response. A control store or scratchpad write while halted does not conflict with the streams; the input and output streams keep running while the sequencer is halted, and a host access simply waits for a free bank cycle. A host write and an input-stream write to the same row are applied in the order in which they are granted, so the host must not write rows of a live ring.
+The staging word is shared by both memories and keeps whatever was last written to each quarter, so a word is written with the quarters that the host wrote most recently, in any order and at any address. The write to quarter 3 alone decides which word is written and when, and the number of earlier writes plays no part. For example, a lone write to 0x0_1008 followed by a program loaded from 0x0_1000 upward leaves the program exact, because every word's quarters 0 to 2 are written again before its quarter 3. An ERROR on a quarter-3 write leaves the staging word as it was, so the write can simply be repeated. The staging word is cleared by ``hresetn``. ERROR is the two-cycle AHB response. A control store or scratchpad write while halted does not conflict with the streams; the input and output streams keep running while the sequencer is halted, and a host access simply waits for a free bank cycle. A host write and an input-stream write to the same row are applied in the order in which they are granted, so the host must not write rows of a live ring.
 
 Resets
 ------
@@ -568,15 +568,17 @@ Each reset acts on its own domain only.
    * - event
      - outcome
    * - ``core_rst_n`` low
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, with no clock needed, so that no stream transfer completes while the core is in reset. Two ``core_clk`` edges later the core is in reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR from at most five ``hclk`` edges after the pin falls (the response ends by the seventh) until at most three ``hclk`` edges after it rises.
+     - two ``core_clk`` edges after the pin falls the core is in reset, and ``s_axis_tready`` and ``m_axis_tvalid`` fall right after that second edge, so they change only on rising ``core_clk`` edges and no stream transfer completes while the core is in reset. A beat that moved on the first or second edge is dropped. In reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR from at most five ``hclk`` edges after the pin falls (the response ends by the seventh) until at most three ``hclk`` edges after it rises.
    * - ``core_rst_n`` high again
      - the core leaves reset two ``core_clk`` edges after the pin rises, and the stream ports become ready from then on.
+   * - power-up
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are undefined until ``core_clk`` has made two edges with ``core_rst_n`` low. The neighbours must stay in reset until then.
    * - ``hresetn`` low
-     - the AHB slave gives OKAY with ``hreadyout`` high, the staging word is cleared, and any access in flight is abandoned on the ``hclk`` side. The core keeps running. An access that the core had already accepted is carried out there and its response is dropped.
+     - the AHB slave gives OKAY with ``hreadyout`` high, the staging word is cleared, and any access in flight is abandoned on the ``hclk`` side. The core keeps running. An access whose request was up may still be accepted by the core in the next two or three ``core_clk`` cycles. It is then carried out whole, at its own address and with its own data, and its response is dropped.
    * - ``hresetn`` high
      - a transfer in the first ``hclk`` cycle after release is accepted and served normally. A core access then waits up to four extra cycles, so that an acknowledge still in flight from before the reset is seen first. The same short wait follows every access that a core reset ended with ERROR.
 
-A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it. After a core reset the core side accepts a host request only once it has seen the request line low, so a request from before the reset is never carried out after it. A write that was answered with ERROR because ``core_rst_n`` fell while it was in flight may or may not have been carried out. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
+A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it. After a core reset the core side accepts a host request only once it has seen the request line low, so a request from before the reset is never carried out after it. The request's address and data and the response's data are held in registers that neither reset clears. They are loaded only for a new request or a new response, so a reset of the other domain never tears an access in flight. A read whose acknowledge reached the ``hclk`` side before the core reset did is answered with OKAY and its own data. A write that was answered with ERROR because ``core_rst_n`` fell while it was in flight may or may not have been carried out. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
 
 Throughput
 ----------

@@ -477,7 +477,6 @@ module rawang_dsp #(
   stream_in u_stream_in (
     .clk           (core_clk),
     .rst           (core_rst),
-    .rst_n_pin     (core_rst_n),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -499,7 +498,6 @@ module rawang_dsp #(
   stream_out u_stream_out (
     .clk           (core_clk),
     .rst           (core_rst),
-    .rst_n_pin     (core_rst_n),
     .scan_en       (scan_en),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),

@@ -7,7 +7,6 @@
 module stream_in (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n_pin,
   input  logic         scan_en,
 
   input  logic [127:0] s_axis_tdata,
@@ -57,10 +56,10 @@ module stream_in (
   logic [9:0]   row_step;
 
   // Port
-  // The raw pin closes the port at once but reaches no register, since it is
-  // asynchronous. A beat taken inside in the two cycles before the
-  // synchronized reset arrives is dropped by that reset.
-  assign s_axis_tready = ready & rst_n_pin;
+  // The synchronized reset closes the port in the cycle before the registers
+  // clear, so tready changes only on a clock edge and no beat is taken by
+  // logic in reset. A beat taken in the two cycles before that is dropped.
+  assign s_axis_tready = ready & ~rst;
   assign accept = s_axis_tvalid & ready;
 
   assign main_load = (~main_valid | take) & (spare_valid | accept);

@@ -8,7 +8,6 @@
 module stream_out (
   input  logic            clk,
   input  logic            rst,
-  input  logic            rst_n_pin,
   input  logic            scan_en,
 
   output logic [127:0]    m_axis_tdata,
@@ -229,12 +228,9 @@ module stream_out (
   end
 
   // Skid buffer and port
-  // The raw pin drops the valid at once. The synchronized reset follows two
-  // edges later and clears the registers behind it.
-  // The raw pin gates only the port. A beat counted as sent while the pin is
-  // low is dropped by the synchronized reset two cycles later anyway, and
-  // the pin must not reach any register, since it is asynchronous.
-  assign m_axis_tvalid = main_valid & rst_n_pin;
+  // The synchronized reset drops the valid in the cycle before it clears the
+  // registers, so the channel decoder sees tvalid change only on a clock edge.
+  assign m_axis_tvalid = main_valid & ~rst;
   assign send = main_valid & m_axis_tready;
   assign accept = queue_count != 2'd0 && ready;
 

@@ -26,6 +26,8 @@ module axis_sink
 
   bit           waiting;
   logic [127:0] waiting_data;
+  bit           released;
+  int           edges_since_fall;
 
   initial begin
     count = 0;
@@ -36,6 +38,8 @@ module axis_sink
     gate = -1;
     cycle = 0;
     waiting = 0;
+    released = 0;
+    edges_since_fall = 0;
     tready = 0;
   end
 
@@ -85,11 +89,19 @@ module axis_sink
       @(posedge core_clk);
       cycle++;
 
-      // A waiting beat holds until taken, except that a core reset drops it
-      if (waiting && core_rst_n && !(tvalid && tdata === waiting_data))
+      // A waiting beat holds until taken or until the second edge after core_rst_n falls drops it.
+      // Nothing is held before the first release, since the outputs start undefined.
+      if (core_rst_n) begin
+        released = 1;
+        edges_since_fall = 0;
+      end
+      else begin
+        edges_since_fall++;
+      end
+      if (waiting && !(tvalid && tdata === waiting_data))
         bench_fail($sformatf("m_axis: beat not taken was changed or withdrawn, expected valid with%s, seen valid %0d with%s",
                              lanes(waiting_data), tvalid, lanes(tdata)));
-      waiting = tvalid && !tready && core_rst_n;
+      waiting = tvalid && !tready && released && (core_rst_n || edges_since_fall < 2);
       waiting_data = tdata;
 
       if (tvalid && tready) begin

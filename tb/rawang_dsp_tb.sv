@@ -15,13 +15,14 @@ module rawang_dsp_tb;
   localparam real       HCLK_HALF_NS = 1.667;
 
   // Clocks
-  real    core_period_ns;
-  real    core_high_ns;
-  real    core_low_ns;
-  logic   core_clk;
-  logic   hclk;
-  longint core_cycles;
-  longint hclk_cycles;
+  real     core_period_ns;
+  real     core_high_ns;
+  real     core_low_ns;
+  realtime core_rise_time = -1.0;
+  logic    core_clk;
+  logic    hclk;
+  longint  core_cycles;
+  longint  hclk_cycles;
 
   initial begin
     core_period_ns = 1.111;
@@ -30,7 +31,9 @@ module rawang_dsp_tb;
     core_low_ns = $floor(core_period_ns * 1000.0 + 0.5) / 1000.0 - core_high_ns;
     core_clk = 0;
     forever begin
-      #(core_low_ns) core_clk = 1;
+      #(core_low_ns);
+      core_rise_time = $realtime;
+      core_clk = 1;
       #(core_high_ns) core_clk = 0;
     end
   end
@@ -128,31 +131,73 @@ module rawang_dsp_tb;
   );
 
   // Stream ports under core reset
-  int core_edges_since_release = 0;
+  // Edge n is the nth core_clk rising edge after the pin changes, so the ports are quiet on edges 3 after the fall to 2 after the rise.
+  realtime reset_pin_time = -1.0;
+  int      edges_since_fall = 0;
+  int      edges_since_rise = 0;
+  bit      stream_ports_defined = 0;
+
+  // A pin change in the time step of a rising edge is caught from both sides, since the two processes
+  // may run in either order within it.
+  always @(core_rst_n) begin
+    if (core_rise_time == $realtime)
+      bench_fail("core_rst_n changed in the time step of a core_clk rising edge, which leaves the edge count undefined");
+    reset_pin_time = $realtime;
+    if (core_rst_n === 1'b0) begin
+      edges_since_fall = 0;
+    end
+    else if (core_rst_n === 1'b1) begin
+      if (edges_since_fall < 4)
+        bench_fail($sformatf("core_rst_n held low for %0d core_clk edges, expected at least 4", edges_since_fall));
+      edges_since_rise = 0;
+    end
+  end
 
   always @(posedge core_clk) begin
+    bit    quiet;
     string when;
 
-    if (!core_rst_n)
-      core_edges_since_release = 0;
-    if (!core_rst_n || core_edges_since_release < 2) begin
-      when = "while core_rst_n is low";
-      if (core_rst_n)
-        when = $sformatf("on core_clk edge %0d after core_rst_n rose", core_edges_since_release + 1);
-      if (s_axis_tvalid && s_axis_tready)
-        bench_fail($sformatf("s_axis handshake %s, expected none before the third edge after the release", when));
-      if (m_axis_tvalid && m_axis_tready)
-        bench_fail($sformatf("m_axis handshake %s, expected none before the third edge after the release", when));
+    if (reset_pin_time == $realtime)
+      bench_fail("core_rst_n changed in the time step of a core_clk rising edge, which leaves the edge count undefined");
+    if (!core_rst_n) begin
+      edges_since_fall++;
+      when = $sformatf("on core_clk edge %0d after core_rst_n fell", edges_since_fall);
+      quiet = edges_since_fall >= 3;
+      if (edges_since_fall == 2)
+        stream_ports_defined = 1;
     end
-    if (core_rst_n && core_edges_since_release < 2)
-      core_edges_since_release++;
+    else begin
+      if (edges_since_rise < 3)
+        edges_since_rise++;
+      when = $sformatf("on core_clk edge %0d after core_rst_n rose", edges_since_rise);
+      quiet = edges_since_rise <= 2;
+    end
+
+    if (quiet && s_axis_tvalid && s_axis_tready)
+      bench_fail($sformatf("s_axis handshake %s, expected none from the third edge after the fall to the second after the rise", when));
+    if (quiet && m_axis_tvalid && m_axis_tready)
+      bench_fail($sformatf("m_axis handshake %s, expected none from the third edge after the fall to the second after the rise", when));
   end
 
-  always @(posedge core_clk or negedge core_clk) begin
-    if (!core_rst_n && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
-      bench_fail($sformatf("core_rst_n low: expected s_axis_tready 0 and m_axis_tvalid 0, seen %b and %b",
-                           s_axis_tready, m_axis_tvalid));
+  // Level in reset, checked once a cycle since the ports may only change on rising edges
+  always @(negedge core_clk) begin
+    if ((core_rst_n ? edges_since_rise < 2 : edges_since_fall >= 2)
+        && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      bench_fail($sformatf("core in reset (core_rst_n %b, %0d edges since the fall, %0d since the rise): expected s_axis_tready 0 and m_axis_tvalid 0, seen %b and %b",
+                           core_rst_n, edges_since_fall, edges_since_rise, s_axis_tready, m_axis_tvalid));
   end
+
+  // Armed at the second edge with the pin low, because the outputs are undefined before it and the
+  // simulator may settle them from a random start at any time until then.
+  always @(s_axis_tready)
+    if (stream_ports_defined && $realtime != core_rise_time)
+      bench_fail($sformatf("s_axis_tready changed to %b away from a core_clk rising edge (last edge at %.3f ns)",
+                           s_axis_tready, core_rise_time));
+
+  always @(m_axis_tvalid)
+    if (stream_ports_defined && $realtime != core_rise_time)
+      bench_fail($sformatf("m_axis_tvalid changed to %b away from a core_clk rising edge (last edge at %.3f ns)",
+                           m_axis_tvalid, core_rise_time));
 
   // Watchdog
   int script_word = -1;
@@ -561,14 +606,6 @@ module rawang_dsp_tb;
     $display("%t %0d control words kept through the core reset", $realtime, words);
   endtask
 
-  task automatic pull_core_reset();
-    core_rst_n = 0;
-    #0.05;
-    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
-      bench_fail($sformatf("core_rst_n fell: expected s_axis_tready 0 and m_axis_tvalid 0 at once, seen %b and %b",
-                           s_axis_tready, m_axis_tvalid));
-  endtask
-
   // core_rst_n alone in mid-traffic, with a host access in flight
   task automatic run_reset_core();
     process        script;
@@ -585,6 +622,8 @@ module rawang_dsp_tb;
     bit            found;
     bit [31:0]     sreg;
     bit [31:0]     expected;
+    int            beats_in;
+    int            beats_out;
     longint        fall_hclk;
     longint        fall_core;
 
@@ -604,17 +643,18 @@ module rawang_dsp_tb;
     wait_beats(sink.count / 3, "reset_core, traffic before the reset");
     bus_lock.get(1);
     host.drain();
+    sink.hold_ready(1);
 
+    // Fall 0.4 of a period after a rising edge with both streams moving, so an output that follows the pin at once is caught
     found = 0;
     for (int attempt = 0; attempt < 50 && !found; attempt++) begin
       in_flight = host.submit(access(0, REG_STATUS, 0, RESPONSE_EITHER));
       while (!host.in_data_phase(in_flight) && host.completed <= in_flight)
         @(negedge core_clk);
       while (host.in_data_phase(in_flight) && !found) begin
-        if (m_axis_tvalid && s_axis_tready && s_axis_tvalid)
-          found = 1;
-        else
-          @(negedge core_clk);
+        @(posedge core_clk);
+        #(core_period_ns * 0.4);
+        found = host.in_data_phase(in_flight) && s_axis_tvalid && s_axis_tready && m_axis_tvalid && m_axis_tready;
       end
       if (!found)
         host.wait_done(in_flight, result);
@@ -622,13 +662,19 @@ module rawang_dsp_tb;
     if (!found)
       bench_fail("reset_core: found no cycle with a host read in flight and both streams active");
 
-    #0.1;
-    sink.hold_ready(1);
     $display("%t core_rst_n falls with a STATUS read in flight and both streams active (%0d beats in, %0d out)",
              $realtime, source.accepted, sink.received);
-    pull_core_reset();
+    beats_in = source.accepted;
+    beats_out = sink.received;
+    core_rst_n = 0;
     fall_hclk = hclk_cycles;
     fall_core = core_cycles;
+
+    // Beats may still move on the first two edges and are then dropped
+    wait_core(2);
+    #0.1;
+    $display("%t %0d beats in and %0d out moved on the two edges after the fall", $realtime,
+             source.accepted - beats_in, sink.received - beats_out);
 
     host.wait_done(in_flight, result);
     $display("%t read in flight answered %s", $realtime, response_name(result.error));
@@ -823,11 +869,11 @@ module rawang_dsp_tb;
     for (int quarter = 0; quarter < 4; quarter++)
       host_check(word_202 + 4 * quarter, 32'h0202_0000 + quarter);
 
-    // Core reset between the second and third quarter writes
+    // Core reset between the second and third quarter writes, falling 1 ps after a core_clk falling edge
     host_write(word_200, 32'h2000_0000);
     host_write(word_200 + 4, 32'h2000_0001);
-    #(core_period_ns * 0.43);
-    pull_core_reset();
+    @(negedge core_clk);
+    #0.001 core_rst_n = 0;
     #(4 * core_period_ns) core_rst_n = 1;
     rise_hclk = hclk_cycles;
     wait (hclk_cycles >= rise_hclk + 4);
@@ -846,7 +892,7 @@ module rawang_dsp_tb;
         #0.1;
       end while (!host.in_data_phase(write) && host.completed <= write);
       #(0.05 + 0.37 * (phase % 8));
-      pull_core_reset();
+      core_rst_n = 0;
       if (phase < 8) begin
         id_read = host.submit(read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, RESPONSE_EITHER));
         sreg_read = host.submit(read_expect(sreg, 0, 32'hFFFF_FFFF, RESPONSE_EITHER));
@@ -883,7 +929,7 @@ module rawang_dsp_tb;
         #0.1;
       end while (!host.in_data_phase(write) && host.completed <= write);
       #(0.05 + 0.37 * phase);
-      pull_core_reset();
+      core_rst_n = 0;
       #(4 * core_period_ns) core_rst_n = 1;
       rise_hclk = hclk_cycles;
       quarter_read = host.submit(access(0, word_201 + 12, 0, RESPONSE_EITHER));
@@ -921,12 +967,11 @@ module rawang_dsp_tb;
     int           staging_write;
     longint       rise_hclk;
 
+    // Stream neighbours stay in reset until core_clk has made two edges with the pin low
+    wait_core(2);
+    #0.1;
     source.enabled = 1;
     sink.hold_ready(1);
-    #0.1;
-    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
-      bench_fail($sformatf("power-up in reset: expected s_axis_tready 0 and m_axis_tvalid 0, seen %b and %b",
-                           s_axis_tready, m_axis_tvalid));
 
     // AHB out of reset first, core still held
     id_read = host.submit(access(0, REG_ID, 0, RESPONSE_ERROR));

@@ -118,7 +118,6 @@ module rows_tb;
   stream_in u_stream_in (
     .clk           (clk),
     .rst           (rst),
-    .rst_n_pin     (rst_n_pin),
     .scan_en       (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -140,7 +139,6 @@ module rows_tb;
   stream_out u_stream_out (
     .clk           (clk),
     .rst           (rst),
-    .rst_n_pin     (rst_n_pin),
     .scan_en       (1'b0),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
@@ -544,11 +542,14 @@ module rows_tb;
     count_rate = 1'b0;
     $display("after a stall: %0d output beats in the first 12 cycles", sent_cycles);
 
+    // The ports close with the synchronized reset, on the second edge
     @(negedge clk);
     rst_n_pin = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
     #1;
     if (s_axis_tready || m_axis_tvalid) begin
-      fail("stream handshake open while the reset pin is low");
+      fail("stream handshake open once the synchronized reset is up");
     end
     wait_cycles(5);
     rst_n_pin = 1'b1;
