@@ -512,6 +512,22 @@ def case_host():
     case.write(REG_PERF_CLEAR, 1)
     for name in PERF_ADDR:
         case.read(PERF_ADDR[name])
+
+    # A lone quarter-2 write is followed by a program written from word 0 up, so
+    # that a design which counts quarter writes commits every word one write early.
+    case.write(cs_addr(0, 2), 0x2468_ACE1)
+    program = Program()
+    program.emit(load(1, row=42), set_sreg(13, 0x0A0B))
+    program.emit(add_sreg(13, 0x0101))
+    program.emit()
+    program.emit(store(1, row=43), halt())
+    case.load_program(program)
+    case.run(0)
+    case.read(sreg_reg(13))
+    case.read_row(43)
+    for addr in range(4):
+        for quarter in range(4):
+            case.read(cs_addr(addr, quarter))
     case.idle_check(0)
     return case
 
@@ -912,6 +928,19 @@ BANKS_RELEASE_ROWS = 24
 BANKS_DRAIN_MARGIN = 100
 BANKS_COMMITS_CHECKED = 120
 BANKS_HOST_ROWS = list(range(0, 16)) + list(range(24, 64))
+BANKS_HISTORY_ORIGIN = 0x40
+BANKS_HISTORY_RESULT = 120
+BANKS_HISTORY_SPARE_ROWS = 2
+
+# Input ring settings of the history part: IN_BASE, IN_LEN, IN_HIST, pops, and the
+# rows read back by address as (scratchpad row, stream row), the row popped last
+# first and the row just beyond the kept ones last. Stream rows are counted from
+# the first row of the part, and the second setting starts at row 5 because the
+# first one admits its 3 pops plus IN_LEN - IN_HIST rows.
+BANKS_HISTORY_SETTINGS = [
+    (100, 4, 2, 3, [(102, 2), (101, 1), (100, 4)]),
+    (110, 5, 3, 6, [(110, 10), (114, 9), (113, 8), (112, 12)]),
+]
 
 
 def case_banks():
@@ -964,13 +993,15 @@ def case_banks():
     case.read(REG_IN_COUNT)
     case.read(REG_OUT_COUNT)
     banks_late_input(case, rng)
-    banks_full_output(case, rng)
-    case.meta = [3, 5, 0, 0, 0]
-
+    pushed_inputs = list(case.inputs)
     rows = range(BANKS_FILL_SOURCE, BANKS_FILL_SOURCE + BANKS_FILL_SOURCES)
     sources = [join_lanes(word) for row in rows for word in case.dsp.spad[row]]
+    banks_full_output(case, rng)
+    banks_history(case, rng)
+    case.meta = [3, 5, 0, 0, 0]
+
     filled = (BANKS_FILL_LEN + BANKS_FILL_EXTRA) // BANKS_FILL_SOURCES * sources
-    if case.dsp.out_beats != case.inputs + filled:
+    if case.dsp.out_beats != pushed_inputs + filled:
         raise ModelError("banks: output differs from the input and the fill rows")
     return case
 
@@ -994,7 +1025,7 @@ def banks_late_input(case, rng):
     case.write(REG_CTRL, CTRL_START)
     case.expect_poll(REG_STATUS, 0x9, 0xB)
     case.wait(40)
-    case.gate(STREAM_IN)
+    case.gate(STREAM_IN, len(case.inputs))
     case.poll(REG_STATUS, STATUS_HALTED_DRAINED, 0x7)
     case.perf_identity(BANKS_LATE_ROWS, ["stall_in"])
     case.expect_perf("words", "simd")
@@ -1052,6 +1083,89 @@ def banks_full_output(case, rng):
     for row in BANKS_HOST_ROWS:
         case.read_row(row)
     case.read(REG_OUT_COUNT)
+
+
+def history_programs(origin, pops, checked):
+    """Pops `pops` rows, then (from the second origin) loads the checked rows by address."""
+    program = Program(origin)
+    for _ in range(pops - 1):
+        program.emit(load(0, ring=True))
+    program.emit(load(0, ring=True), halt())
+    reload_origin = program.pc
+    for vwr, (row, _) in enumerate(checked):
+        program.emit(load(vwr, row=row))
+    for vwr in range(len(checked)):
+        program.emit(store(vwr, row=BANKS_HISTORY_RESULT + vwr),
+                     halt() if vwr == len(checked) - 1 else {})
+    return program, reload_origin
+
+
+def history_ring(base, length, hist, pops, beats):
+    """Ring rows after the pops of one setting, from a model of its own."""
+    dsp = Dsp()
+    program, _ = history_programs(0, pops, [])
+    for addr, value in program.image().items():
+        dsp.cstore[addr] = value
+    for addr, value in ((REG_IN_BASE, base), (REG_IN_HIST, hist), (REG_IN_LEN, length)):
+        dsp.host_write(addr, value)
+    dsp.feed_input(beats)
+    dsp.host_write(REG_CTRL, CTRL_START)
+    return {row: dsp.spad[row] for row in range(base, base + length)}
+
+
+def banks_history(case, rng):
+    """History depth at its boundary, with the input ring kept full by the source."""
+    first = len(case.inputs)
+    admitted = sum(pops + length - hist for _, length, hist, pops, _ in BANKS_HISTORY_SETTINGS)
+    case.inputs += [random_word(rng) for _ in range(4 * (admitted + BANKS_HISTORY_SPARE_ROWS))]
+    stream = [[split_lanes(beat) for beat in case.inputs[index:index + 4]]
+              for index in range(first, len(case.inputs), 4)]
+    origin = BANKS_HISTORY_ORIGIN
+    plans = []
+    for base, length, hist, pops, checked in BANKS_HISTORY_SETTINGS:
+        program, reload_origin = history_programs(origin, pops, checked)
+        case.load_program(program)
+        plans.append((origin, reload_origin))
+        origin += 0x10
+
+    # Rows of the part stay behind the gate until the first ring is set up. Every
+    # setting starts from a disabled ring, so that rows held in the cluster from
+    # the setting before are the next stream rows of this one.
+    stream_row = 0
+    for (base, length, hist, pops, checked), (pop_origin, reload_origin) in zip(
+            BANKS_HISTORY_SETTINGS, plans):
+        case.configure([(REG_IN_LEN, 0), (REG_IN_BASE, base), (REG_IN_HIST, hist),
+                        (REG_IN_LEN, length)])
+        if stream_row == 0:
+            case.feed()
+            case.gate(STREAM_IN)
+
+        case.write(REG_START_PC, pop_origin)
+        case.write(REG_CTRL, CTRL_START)
+        case.poll(REG_STATUS, STATUS_HALTED_DRAINED, 0x7)
+        case.perf_identity(0)
+        case.expect_perf("words", "simd")
+
+        # Once IN_COUNT has reached IN_LEN - IN_HIST every overwrite has happened
+        case.poll(REG_IN_COUNT, length - hist, ALL)
+        for row, index in checked:
+            if case.dsp.spad[row] != stream[index]:
+                raise ModelError(f"banks: ring row {row} does not hold stream row {index}")
+
+        # The rows alone must tell the rule from one row kept more or less, because a
+        # design that keeps one row less passes IN_COUNT = IN_LEN - IN_HIST on its way up.
+        later = case.inputs[first + 4 * stream_row:]
+        for depth in (hist - 1, hist, hist + 1):
+            rows = history_ring(base, length, depth, pops, later)
+            if all(rows[row] == stream[index] for row, index in checked) != (depth == hist):
+                raise ModelError(f"banks: the rows read back do not single out IN_HIST {hist}"
+                                 f" from a ring that keeps {depth}")
+
+        case.run(reload_origin)
+        for vwr in range(len(checked)):
+            case.read_row(BANKS_HISTORY_RESULT + vwr)
+        case.read(REG_IN_COUNT)
+        stream_row += pops + length - hist
 
 
 # Random programs

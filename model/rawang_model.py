@@ -494,6 +494,7 @@ class Dsp:
                 getattr(self, name)[index] = data & mask
             if offset in (REG_IN_BASE, REG_IN_LEN):
                 self.in_write = self.in_read = self.in_count = 0
+            if offset in (REG_IN_BASE, REG_IN_LEN, REG_IN_HIST):
                 self._fill_input_ring()
             if offset in (REG_OUT_BASE, REG_OUT_LEN):
                 self.out_write = self.out_read = self.out_count = 0

@@ -5,8 +5,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import asm
 from asm import Program, load, store, operand_a, operand_b, simd, writeback, loop, jump, halt
-from rawang_model import (Dsp, REG_CTRL, CTRL_START, split_lanes, join_lanes,
-                          relative_address, write_back_value)
+from rawang_model import (Dsp, REG_CTRL, REG_IN_BASE, REG_IN_LEN, REG_IN_HIST, REG_IN_COUNT,
+                          CTRL_START, split_lanes, join_lanes, relative_address, write_back_value)
 
 
 def run(program, rows):
@@ -111,3 +111,40 @@ def test_split_examples_and_perf_identity():
     assert perf["stall_split"] == 2 + 1
     assert perf["stall_vwr"] == 1 + 5
     assert perf["cycles"] == 2 + perf["words"] + perf["stall_vwr"] + perf["stall_split"] + 2
+
+
+def stream_rows(count):
+    return [[split_lanes(join_lanes([16 * row + word] * 8)) for word in range(4)]
+            for row in range(count)]
+
+
+def test_history_depth_example():
+    # IN_LEN 4, IN_HIST 2: the third pop keeps stream rows 1 and 2, and row 4 replaces row 0
+    rows = stream_rows(8)
+    program = Program()
+    for _ in range(2):
+        program.emit(load(0, ring=True))
+    program.emit(load(0, ring=True), halt())
+    dsp = Dsp()
+    for addr, value in program.image().items():
+        dsp.cstore[addr] = value
+    dsp.host_write(REG_IN_BASE, 40)
+    dsp.host_write(REG_IN_HIST, 2)
+    dsp.host_write(REG_IN_LEN, 4)
+    dsp.feed_input([join_lanes(word) for row in rows for word in row])
+    dsp.host_write(REG_CTRL, CTRL_START)
+    assert dsp.host_read(REG_IN_COUNT)[1] == 2
+    assert [dsp.spad[40 + slot] for slot in range(4)] == [rows[4], rows[1], rows[2], rows[3]]
+
+
+def test_history_write_opens_room():
+    rows = stream_rows(3)
+    dsp = Dsp()
+    dsp.host_write(REG_IN_BASE, 8)
+    dsp.host_write(REG_IN_HIST, 3)
+    dsp.host_write(REG_IN_LEN, 4)
+    dsp.feed_input([join_lanes(word) for row in rows for word in row])
+    assert dsp.in_count == 1
+    dsp.host_write(REG_IN_HIST, 1)
+    assert dsp.in_count == 3
+    assert dsp.spad[8:11] == rows
