@@ -40,7 +40,7 @@ The plan was reviewed from the requirements and the plan alone, before design wo
    * - R6
      - serious
      - A two-cycle reset synchronizer lets ``s_axis_tready`` stay high after ``core_rst_n`` falls, and at power-up the stream outputs hold random values.
-     - The raw pin forces ``s_axis_tready`` and ``m_axis_tvalid`` low at once.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the synchronized reset, so they close in the cycle in which the core enters reset, and the neighbours stay in reset at power-up until ``core_clk`` has made two edges. The first fix used the raw pin and was changed by R20.
      - bench runs ``reset_core`` and ``powerup``
    * - R7
      - serious
@@ -102,3 +102,44 @@ The plan was reviewed from the requirements and the plan alone, before design wo
      - The VWR position was stated three ways, which changes row-bus lengths and clock branches.
      - Row logic sits in the band between the spine mouths, VWR bits in the macros' pin order.
      - placed timing of the load path at the first placement (run ``place_03``, all paths met with ideal clocks)
+
+Second review
+-------------
+
+A second review of the plan, again from the plan and the requirements alone, found the five cases below after the first layouts. Each case was turned into a directed test, assertion or check and run on the design as it stood. One needed a design change (R20). The other four already held, and the specification now states the outcome in plain words where it was left to a formula or to the stage table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 27 27
+
+   * - id
+     - outcome
+     - failing case
+     - fix
+     - covered by
+   * - R19
+     - already handled
+     - A core reset clears the read data while the ``hclk`` side is about to capture it, so the host gets OKAY with zeros. In the other direction, ``hresetn`` clears the payload of a write that the core still accepts, which writes a torn word to a wrong row.
+     - The bridge's request payload and response registers have no reset and are loaded only for a new request or response. The specification says so under Resets.
+     - host unit bench, runs ``read_reset`` (reads at every core offset around the acknowledge: 196 OKAY, each with its own data, and 74 ERROR at 911 MHz) and ``write_reset`` (commits cut by ``hresetn`` at every offset, each write checked whole against the core's write log); each fails with a reset planted on those registers
+   * - R20
+     - fixed
+     - The raw ``core_rst_n`` pin forced ``s_axis_tready`` and ``m_axis_tvalid`` low asynchronously to ``core_clk``, so a front end that is not in reset could take a beat in part or go metastable.
+     - Both outputs are gated by the synchronized reset, so they change only on rising ``core_clk`` edges. The integration notes ask for the neighbours to stay in reset at power-up until ``core_clk`` has made two edges.
+     - bench assertion that both outputs change only in a rising edge's time step, runs ``reset_core`` (pin falls 0.4 of a period after an edge while both streams move beats) and ``reset_pulse``; both fail on the previous RTL
+   * - R21
+     - already handled
+     - With a ring of four rows and a history depth of 1, popping rows 0 and 1 lets stream-in overwrite row 0 while the program still reads it, if the depth does not count the row popped last.
+     - The room rule ``IN_COUNT + IN_HIST < IN_LEN`` counts the row popped last within ``IN_HIST``. The specification now says so with an example: a program that reads the last popped row and ``h`` rows before it sets ``IN_HIST`` = ``h`` + 1.
+     - bench run ``banks``, history part: a full ring at ``IN_LEN`` 4 and ``IN_HIST`` 2, and at 5 and 3, reads the kept rows and the row just beyond them; a depth one higher or one lower fails it
+   * - R22
+     - already handled
+     - If the slave counts host writes, a lone debugger write at 0x0_1008 makes a later program load commit every word one write early with mixed quarters. Whether an ERROR on the fourth write discards the staged data is not stated.
+     - The quarter-3 write alone commits, at its own address. An ERROR leaves the staging word as it was, so the write can be repeated. Both are stated under Host accesses.
+     - bench run ``host`` (lone quarter-2 write, then a program loaded and run; refused quarter-3 write repeated after HALT); host unit bench run ``staging`` (also ERROR from a core reset, then the repeat); a write-counting slave fails both
+   * - R23
+     - already handled
+     - A word that loads row R into VWR 0 and writes its SIMD result to word 2 of VWR 0 has no stated outcome, and a model could run the operation after the load and lose the result.
+     - The load lands at t+3 and the write-back replaces its word at t+6, so VWR 0 holds R with word 2 replaced. A word's own write-back never holds its load. Both are stated under VWR interlocks.
+     - bench run ``hazards`` (``load_and_write_back_one_word``, the VWR stored and read back)
+

@@ -578,7 +578,7 @@ Each reset acts on its own domain only.
    * - ``hresetn`` high
      - a transfer in the first ``hclk`` cycle after release is accepted and served normally. A core access then waits up to four extra cycles, so that an acknowledge still in flight from before the reset is seen first. The same short wait follows every access that a core reset ended with ERROR.
 
-A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it. After a core reset the core side accepts a host request only once it has seen the request line low, so a request from before the reset is never carried out after it. The request's address and data and the response's data are held in registers that neither reset clears. They are loaded only for a new request or a new response, so a reset of the other domain never tears an access in flight. A read whose acknowledge reached the ``hclk`` side before the core reset did is answered with OKAY and its own data. A write that was answered with ERROR because ``core_rst_n`` fell while it was in flight may or may not have been carried out. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
+A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it. After a core reset the core side accepts a host request only once it has seen the request line low, so a request from before the reset is never carried out after it. The request's address and data and the response's data are held in registers that neither reset clears. They are loaded only for a new request or a new response, so a reset of the other domain never tears an access in flight. A read whose acknowledge reached the ``hclk`` side no later than the core reset did is answered with OKAY and its own data. A write that was answered with ERROR because ``core_rst_n`` fell while it was in flight may or may not have been carried out. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
 
 Throughput
 ----------

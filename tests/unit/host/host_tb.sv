@@ -23,7 +23,7 @@ module host_tb;
   localparam int RESULT_ERROR = 2;
   localparam int RESULT_RESET = 3;
 
-  localparam int QUEUE_SIZE = 2048;
+  localparam int QUEUE_SIZE = 8192;
 
   logic         hclk = 1'b0;
   logic         hresetn = 1'b0;
@@ -123,22 +123,31 @@ module host_tb;
   );
 
   // Core-side model
-  // Registers and both memories as plain arrays. An access takes effect when
-  // req_valid is seen, and its response follows after core_latency cycles.
-  // Address 0x0FF0 answers with an error, as a busy memory would. A write
-  // answers with a tag of its address and data, which the slave drops but the
-  // bridge monitor below checks, so that a response given to the wrong access
-  // is seen even when that access is a write.
+  // Registers and both memories as plain arrays. An access takes effect
+  // core_busy cycles after req_valid, as when the streams hold the banks, and
+  // reads the held req_* lines at that time, as the core does while it waits
+  // for a bank. Its response follows after core_latency more cycles. Address
+  // 0x0FF0 and the word at busy_address answer with an error and no effect.
+  // A write answers with a tag of its address and data, which the slave drops
+  // but the bridge monitor below checks, so that a response given to the wrong
+  // access is seen even when that access is a write.
   logic [31:0]  csr_store [0:1023];
   logic [127:0] cstore_store [0:255];
   logic [127:0] spad_store [0:4095];
   int           core_latency = 2;
+  int           core_busy = 0;
   int           core_countdown = -1;
+  int           busy_countdown = -1;
+  logic [16:0]  busy_address = 17'h1FFFF;
   logic         pending_error;
   logic [31:0]  pending_rdata;
   int           core_accesses = 0;
   int           core_writes_at [int];
   logic         model_fault = 1'b0;
+
+  // Writes that took effect, in order
+  logic [16:0]  write_log_addr [$];
+  logic [127:0] write_log_data [$];
 
   function automatic logic [127:0] memory_word(input logic [16:0] address);
     if (address[16]) begin
@@ -156,12 +165,16 @@ module host_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    logic take;
+    logic refused;
     rsp_valid <= 1'b0;
     if (core_rst) begin
       core_countdown <= -1;
+      busy_countdown <= -1;
     end else begin
+      take = 1'b0;
       if (req_valid) begin
-        if (core_countdown >= 0) begin
+        if (core_countdown >= 0 || busy_countdown >= 0) begin
           model_fault <= 1'b1;
         end
         if (req_wide && (!req_write || req_addr[16:12] == 5'h00 || req_addr[3:0] != 4'd0)) begin
@@ -171,7 +184,21 @@ module host_tb;
           model_fault <= 1'b1;
         end
         core_accesses <= core_accesses + 1;
-        pending_error <= (req_addr == 17'h00FF0);
+        if (core_busy == 0) begin
+          take = 1'b1;
+        end else begin
+          busy_countdown <= core_busy;
+        end
+      end else if (busy_countdown > 1) begin
+        busy_countdown <= busy_countdown - 1;
+      end else if (busy_countdown == 1) begin
+        take = 1'b1;
+        busy_countdown <= -1;
+      end
+
+      if (take) begin
+        refused = (req_addr == 17'h00FF0) || (req_addr == busy_address);
+        pending_error <= refused;
         if (req_write) begin
           core_writes_at[req_addr] = core_writes_at.exists(req_addr) ? core_writes_at[req_addr] + 1 : 1;
           pending_rdata <= write_tag(req_addr, req_wdata);
@@ -180,12 +207,16 @@ module host_tb;
         end else begin
           pending_rdata <= quarter_of(memory_word(req_addr), req_addr[3:2]);
         end
-        if (req_write && req_addr[16:12] == 5'h00 && req_addr != 17'h00FF0) begin
-          csr_store[req_addr[11:2]] <= req_wdata[31:0];
-        end else if (req_write && req_addr[16]) begin
-          spad_store[req_addr[15:4]] <= req_wdata;
-        end else if (req_write) begin
-          cstore_store[req_addr[11:4]] <= req_wdata;
+        if (req_write && !refused) begin
+          write_log_addr.push_back(req_addr);
+          write_log_data.push_back(req_wdata);
+          if (req_addr[16:12] == 5'h00) begin
+            csr_store[req_addr[11:2]] <= req_wdata[31:0];
+          end else if (req_addr[16]) begin
+            spad_store[req_addr[15:4]] <= req_wdata;
+          end else begin
+            cstore_store[req_addr[11:4]] <= req_wdata;
+          end
         end
         core_countdown <= core_latency;
       end else if (core_countdown > 0) begin
@@ -250,11 +281,21 @@ module host_tb;
   longint      hclk_cycle = 0;
   int          errors = 0;
 
+  // A one-cycle hresetn can be high again by the falling edge, so the
+  // master also looks at the level sampled by the rising edge.
+  logic        reset_sampled = 1'b0;
+
   always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
+    reset_sampled <= !hresetn;
   end
 
   always @(negedge hclk) begin
+    if (hresetn && reset_sampled && data_index >= 0) begin
+      queue_result[data_index] = RESULT_RESET;
+      data_index = -1;
+      data_error_cycles = 0;
+    end
     if (!hresetn) begin
       if (data_index >= 0) begin
         queue_result[data_index] = RESULT_RESET;
@@ -456,6 +497,98 @@ module host_tb;
     end
     $display("transfers %0d: okay %0d, error %0d, cut by hresetn %0d, core accesses %0d", queue_count, count[RESULT_OKAY], count[RESULT_ERROR], count[RESULT_RESET], core_accesses);
   endtask
+
+  // Test words with four distinct, nonzero quarters
+  function automatic logic [127:0] test_word(input int serial, input int version);
+    logic [127:0] word;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      word[32 * quarter +: 32] = {4'(8 + quarter), 4'(version), 24'(serial)};
+    end
+    return word;
+  endfunction
+
+  task automatic preload_word(input logic [16:0] address, input logic [127:0] data);
+    if (address[16]) begin
+      spad_store[address[15:4]] = data;
+    end else begin
+      cstore_store[address[11:4]] = data;
+    end
+  endtask
+
+  // Returns just after the falling edge at which the master drives an address
+  // phase to address, so before the rising edge that samples it
+  task automatic wait_address_phase(input logic [16:0] address);
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge hclk);
+      #0.1;
+      guard = guard + 1;
+    end while (!(hsel === 1'b1 && htrans === 2'b10 && haddr === address) && guard < 200);
+    if (guard >= 200) begin
+      fail($sformatf("no address phase to %h", address));
+    end
+  endtask
+
+  // hresetn first sampled low at the edge offset cycles after the one that
+  // samples the address phase, and held for low edges
+  task automatic host_reset_after_address(input logic [16:0] address, input int offset, input int low);
+    wait_address_phase(address);
+    hclk_cycles(offset);
+    hresetn = 1'b0;
+    hclk_cycles(low);
+    hresetn = 1'b1;
+  endtask
+
+  // Both sides quiet and the core model done with any late access
+  task automatic wait_core_idle();
+    int guard;
+    hclk_cycles(2);
+    guard = 0;
+    while ((busy_countdown >= 0 || core_countdown >= 0 || host_busy !== 1'b0) && guard < 200) begin
+      hclk_cycles(1);
+      guard = guard + 1;
+    end
+    if (guard >= 200) begin
+      fail("core model or bridge did not go idle");
+    end
+  endtask
+
+  // Checks that the writes logged since log_start are at most one write of
+  // data to address, and counts them
+  task automatic logged_writes(input int log_start, input logic [16:0] address, input logic [127:0] data, input string what, output int count);
+    count = write_log_addr.size() - log_start;
+    if (count > 1) begin
+      fail($sformatf("%s: %0d writes for one commit", what, count));
+    end
+    for (int i = log_start; i < write_log_addr.size(); i++) begin
+      if (write_log_addr[i] !== address) begin
+        fail($sformatf("%s: write at %h, expected %h", what, write_log_addr[i], address));
+      end else if (write_log_data[i] !== data) begin
+        fail($sformatf("%s: %h written at %h, expected %h", what, write_log_data[i], address, data));
+      end
+    end
+  endtask
+
+  // Clock-domain position of the acknowledge against a core reset. Each marker
+  // holds the hclk cycle in which stage 1 of its synchronizer first held the
+  // new level, so the two compare as they reach the hclk side.
+  int ack_reached = -1;
+  int reset_reached = -1;
+
+  always @(posedge hclk) begin
+    if (host_start) begin
+      ack_reached = -1;
+      reset_reached = -1;
+    end else begin
+      if (u_host_bridge.u_acknowledge_sync.stage_1 === 1'b1 && ack_reached < 0) begin
+        ack_reached = int'(hclk_cycle);
+      end
+      if (u_host_bridge.u_core_down_sync.stage_1 === 1'b1 && reset_reached < 0) begin
+        reset_reached = int'(hclk_cycle);
+      end
+    end
+  end
 
   // Tests
 
@@ -809,6 +942,434 @@ module host_tb;
     check_word(17'h1F000, 128'h6666_0003_6666_0002_6666_0001_6666_0000, "core reset between quarters");
   endtask
 
+  // core_rst_n falls at each core_clk edge around the acknowledge of a read.
+  // Offset 0 is the edge at which the acknowledge rises, which is also the
+  // first edge to sample the pin low. Latencies of 6 to 11 cycles move the
+  // acknowledge against hclk.
+  task automatic test_read_reset();
+    localparam int FIRST_OFFSET = -4;
+    localparam int OFFSETS = 15;
+    string kind_name [3] = '{"register", "control store", "scratchpad"};
+    string position_name [4] = '{"not yet sampled", "sampled with the reset", "between the flops", "through"};
+    int okay [3][OFFSETS];
+    int errored [3][OFFSETS];
+    int position_okay [4] = '{0, 0, 0, 0};
+    int position_error [4] = '{0, 0, 0, 0};
+    int serial = 0;
+    int index;
+    int check_index;
+    int offset;
+    int position;
+    logic [16:0] address;
+    logic [31:0] data;
+    logic [127:0] word;
+    string line;
+
+    foreach (okay[kind, step]) begin
+      okay[kind][step] = 0;
+      errored[kind][step] = 0;
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      core_latency = 6 + round;
+      for (int step = 0; step < OFFSETS; step++) begin
+        offset = FIRST_OFFSET + step;
+        for (int kind = 0; kind < 3; kind++) begin
+          serial = serial + 1;
+          word = test_word(serial, 1);
+          data = quarter_of(word, 2'(serial));
+          case (kind)
+            0: begin
+              address = 17'(17'h00A00 + 4 * (serial % 64));
+              csr_store[address[11:2]] = data;
+            end
+            1: begin
+              address = {5'h01, 8'(serial), 2'(serial), 2'b00};
+              preload_word(address, word);
+            end
+            default: begin
+              address = {1'b1, 12'(serial), 2'(serial), 2'b00};
+              preload_word(address, word);
+            end
+          endcase
+
+          index = push_read(address);
+          @(posedge req_valid);
+          repeat (core_latency + 2 + offset) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          hclk_cycles(6);
+          core_rst_n = 1'b1;
+          wait_core_up();
+          wait_all();
+
+          if (ack_reached < 0 || (reset_reached >= 0 && ack_reached > reset_reached)) begin
+            position = 0;
+          end else if (ack_reached == reset_reached) begin
+            position = 1;
+          end else if (ack_reached == reset_reached - 1) begin
+            position = 2;
+          end else begin
+            position = 3;
+          end
+
+          if (queue_result[index] == RESULT_OKAY) begin
+            okay[kind][step] = okay[kind][step] + 1;
+            position_okay[position] = position_okay[position] + 1;
+            expect_read(index, data, $sformatf("%s read at core reset offset %0d", kind_name[kind], offset));
+          end else begin
+            errored[kind][step] = errored[kind][step] + 1;
+            position_error[position] = position_error[position] + 1;
+            expect_result(index, RESULT_ERROR, "read at a core reset");
+          end
+          if (position >= 1 && queue_result[index] != RESULT_OKAY) begin
+            fail($sformatf("%s read at offset %0d: acknowledge reached hclk no later than the reset, answered ERROR", kind_name[kind], offset));
+          end
+
+          // The next read gets its own data
+          check_index = push_read(17'h00404);
+          wait_all();
+          expect_read(check_index, csr_store[17'h00404 >> 2], "read after a core reset");
+        end
+      end
+    end
+
+    for (int step = 0; step < OFFSETS; step++) begin
+      line = $sformatf("reads at core_clk offset %3d (okay/error):", FIRST_OFFSET + step);
+      for (int kind = 0; kind < 3; kind++) begin
+        line = {line, $sformatf(" %s %0d/%0d", kind_name[kind], okay[kind][step], errored[kind][step])};
+      end
+      $display("%s", line);
+    end
+    for (int i = 0; i < 4; i++) begin
+      $display("reads with the acknowledge %s when the reset reached stage 1: okay %0d, error %0d", position_name[i], position_okay[i], position_error[i]);
+    end
+    core_latency = 2;
+  endtask
+
+  // A scratchpad commit queued behind a register write that the core took
+  // and hresetn then withdrew. The core works on the register write for
+  // core_busy cycles, so the commit is accepted late. With offset 0 or more,
+  // a second hresetn is placed at that offset from the commit's address phase.
+  task automatic queued_commit(input int serial, input int offset, input int low, output int commit_index, output int performed);
+    logic [16:0] address;
+    logic [16:0] register;
+    logic [31:0] register_data;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    int index;
+    int log_start;
+    int register_writes;
+    string what;
+
+    address = {1'b1, 12'(serial), 4'd0};
+    register = 17'(17'h00C00 + 4 * (serial % 64));
+    register_data = {8'hC3, 24'(serial)};
+    old_word = test_word(serial, 7);
+    new_word = test_word(serial, 8);
+    preload_word(address, old_word);
+    log_start = write_log_addr.size();
+    what = $sformatf("commit queued behind a withdrawn write, hresetn %0d cycles at offset %0d", low, offset);
+
+    index = push_write(register, register_data);
+    @(posedge req_valid);
+    hresetn = 1'b0;
+    hclk_cycles(1);
+    hresetn = 1'b1;
+    wait_all();
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      index = push_write(address + 17'(4 * quarter), new_word[32 * quarter +: 32]);
+    end
+    commit_index = index;
+    if (offset >= 0) begin
+      host_reset_after_address(address + 17'd12, offset, low);
+    end
+    wait_all();
+    wait_core_idle();
+
+    register_writes = 0;
+    performed = 0;
+    for (int i = log_start; i < write_log_addr.size(); i++) begin
+      if (write_log_addr[i] === register && write_log_data[i] === {96'd0, register_data}) begin
+        register_writes = register_writes + 1;
+      end else if (write_log_addr[i] === address && write_log_data[i] === new_word) begin
+        performed = performed + 1;
+      end else begin
+        fail($sformatf("%s: %h written at %h", what, write_log_data[i], write_log_addr[i]));
+      end
+    end
+    if (register_writes != 1) begin
+      fail($sformatf("%s: withdrawn register write performed %0d times", what, register_writes));
+    end
+    if (performed > 1) begin
+      fail($sformatf("%s: performed %0d times", what, performed));
+    end
+    if (queue_result[commit_index] == RESULT_OKAY && performed != 1) begin
+      fail({what, ": answered OKAY but not performed"});
+    end
+    index = core_busy;
+    core_busy = 0;
+    check_word(address, performed == 1 ? new_word : old_word, what);
+    core_busy = index;
+  endtask
+
+  // hresetn at each hclk offset from the address phase of a commit to one
+  // edge past its response, held for 1 to 4 cycles, with a core that takes
+  // the access at once or 30 cycles late. A commit may be dropped or
+  // performed, but only whole and once.
+  task automatic test_write_reset();
+    string memory_name [2] = '{"scratchpad", "control store"};
+    int busy_choices [2] = '{0, 30};
+    int serial = 0;
+    int index [4];
+    int span;
+    int log_start;
+    int count;
+    int runs;
+    int performed;
+    int answered;
+    int read_runs = 0;
+    int read_cut = 0;
+    logic [16:0] address;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    string what;
+
+    core_latency = 2;
+    for (int memory = 0; memory < 2; memory++) begin
+      runs = 0;
+      performed = 0;
+      answered = 0;
+      foreach (busy_choices[choice]) begin
+        core_busy = busy_choices[choice];
+
+        // Length of the commit without a reset, address phase included
+        address = memory == 0 ? 17'h1F800 : 17'h01F00;
+        write_word(address, test_word(0, 0));
+        span = queue_waits[queue_count - 1] + 1;
+        wait_core_idle();
+
+        for (int low = 1; low <= 4; low++) begin
+          for (int offset = 0; offset <= span + 1; offset++) begin
+            serial = serial + 1;
+            address = memory == 0 ? {1'b1, 12'(serial), 4'd0} : {5'h01, 8'(serial), 4'd0};
+            old_word = test_word(serial, 2);
+            new_word = test_word(serial, 3);
+            preload_word(address, old_word);
+            log_start = write_log_addr.size();
+            what = $sformatf("%s commit, busy %0d, hresetn %0d cycles at offset %0d", memory_name[memory], core_busy, low, offset);
+
+            for (int quarter = 0; quarter < 4; quarter++) begin
+              index[quarter] = push_write(address + 17'(4 * quarter), new_word[32 * quarter +: 32]);
+            end
+            host_reset_after_address(address + 17'd12, offset, low);
+            wait_all();
+            wait_core_idle();
+
+            logged_writes(log_start, address, new_word, what, count);
+            if (queue_result[index[3]] == RESULT_OKAY) begin
+              answered = answered + 1;
+              if (count != 1) begin
+                fail({what, ": answered OKAY but not performed"});
+              end
+            end else if (queue_result[index[3]] != RESULT_RESET) begin
+              fail({what, ": commit ended with ERROR"});
+            end
+            runs = runs + 1;
+            performed = performed + count;
+            core_busy = 0;
+            check_word(address, count == 1 ? new_word : old_word, what);
+            core_busy = busy_choices[choice];
+          end
+        end
+      end
+      $display("writes cut by hresetn, %s: %0d commits, %0d performed whole, %0d of them answered OKAY", memory_name[memory], runs, performed, answered);
+    end
+
+    // A commit accepted late, behind a withdrawn access
+    core_busy = 30;
+    runs = 0;
+    performed = 0;
+    answered = 0;
+    queued_commit(2000, -1, 0, index[0], count);
+    span = queue_waits[index[0]] + 1;
+    for (int low = 1; low <= 4; low++) begin
+      for (int offset = 0; offset <= span + 1; offset++) begin
+        serial = serial + 1;
+        queued_commit(serial, offset, low, index[0], count);
+        runs = runs + 1;
+        performed = performed + count;
+        if (queue_result[index[0]] == RESULT_OKAY) begin
+          answered = answered + 1;
+        end
+      end
+    end
+    $display("writes cut by hresetn while queued behind a withdrawn write: %0d commits, %0d performed whole, %0d of them answered OKAY", runs, performed, answered);
+
+    // A read withdrawn by hresetn writes nothing
+    address = 17'h01E04;
+    preload_word(address, test_word(1000, 0));
+    index[0] = push_read(address);
+    wait_all();
+    span = queue_waits[index[0]] + 1;
+    for (int low = 1; low <= 4; low++) begin
+      for (int offset = 0; offset <= span + 1; offset++) begin
+        log_start = write_log_addr.size();
+        index[0] = push_read(address);
+        host_reset_after_address(address, offset, low);
+        wait_all();
+        wait_core_idle();
+        if (write_log_addr.size() != log_start) begin
+          fail($sformatf("read withdrawn by hresetn at offset %0d wrote %h", offset, write_log_addr[log_start]));
+        end
+        if (queue_result[index[0]] == RESULT_OKAY) begin
+          expect_read(index[0], quarter_of(test_word(1000, 0), 2'd1), "read around hresetn");
+        end else begin
+          expect_result(index[0], RESULT_RESET, "read around hresetn");
+          read_cut = read_cut + 1;
+        end
+        read_runs = read_runs + 1;
+        index[1] = push_read(address);
+        wait_all();
+        expect_read(index[1], quarter_of(test_word(1000, 0), 2'd1), "read after hresetn");
+      end
+    end
+    $display("reads cut by hresetn: %0d of %0d, none wrote", read_cut, read_runs);
+    core_busy = 0;
+  endtask
+
+  // The staging word is addressed by quarter and kept until hresetn
+  task automatic test_staging();
+    logic [127:0] program_word [12];
+    int commit [12];
+    int index [4];
+    int log_start;
+    int count;
+    int words_checked = 0;
+    logic [127:0] staged;
+    logic [127:0] expected;
+
+    // A lone quarter 2, then a program loaded in quarter order
+    log_start = write_log_addr.size();
+    index[0] = push_write(17'h01008, 32'h5A5A_0002);
+    wait_all();
+    expect_result(index[0], RESULT_OKAY, "lone quarter 2");
+    if (write_log_addr.size() != log_start) begin
+      fail("lone quarter 2 reached the core");
+    end
+    for (int word = 0; word < 12; word++) begin
+      program_word[word] = test_word(word, 4);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        index[quarter] = push_write(17'(17'h01000 + 16 * word + 4 * quarter), program_word[word][32 * quarter +: 32]);
+      end
+      commit[word] = index[3];
+    end
+    wait_all();
+    if (write_log_addr.size() - log_start != 12) begin
+      fail($sformatf("program of 12 words took %0d writes", write_log_addr.size() - log_start));
+    end
+    for (int word = 0; word < 12; word++) begin
+      expect_result(commit[word], RESULT_OKAY, "program commit");
+      if (log_start + word < write_log_addr.size()) begin
+        if (write_log_addr[log_start + word] !== 17'(17'h01000 + 16 * word) || write_log_data[log_start + word] !== program_word[word]) begin
+          fail($sformatf("program write %0d went to %h with %h", word, write_log_addr[log_start + word], write_log_data[log_start + word]));
+        end
+      end
+      check_word(17'(17'h01000 + 16 * word), program_word[word], "program after a lone quarter 2");
+      words_checked = words_checked + 1;
+    end
+
+    // Quarter 3 refused by the core, then repeated alone
+    staged = test_word(20, 5);
+    preload_word(17'h12340, test_word(20, 0));
+    busy_address = 17'h12340;
+    log_start = write_log_addr.size();
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      index[quarter] = push_write(17'(17'h12340 + 4 * quarter), staged[32 * quarter +: 32]);
+    end
+    wait_all();
+    expect_result(index[3], RESULT_ERROR, "commit refused by the core");
+    if (write_log_addr.size() != log_start) begin
+      fail("refused commit took effect");
+    end
+    busy_address = 17'h1FFFF;
+    index[0] = push_write(17'h1234C, staged[127:96]);
+    wait_all();
+    expect_result(index[0], RESULT_OKAY, "repeated commit");
+    logged_writes(log_start, 17'h12340, staged, "commit repeated after a refusal", count);
+    check_word(17'h12340, staged, "commit repeated after a refusal");
+    words_checked = words_checked + 1;
+
+    // Quarter 3 while the core is in reset, then repeated alone
+    staged = test_word(21, 5);
+    preload_word(17'h01400, test_word(21, 0));
+    for (int quarter = 0; quarter < 3; quarter++) begin
+      index[quarter] = push_write(17'(17'h01400 + 4 * quarter), staged[32 * quarter +: 32]);
+    end
+    wait_all();
+    core_rst_n = 1'b0;
+    while (core_down !== 1'b1) begin
+      hclk_cycles(1);
+    end
+    log_start = write_log_addr.size();
+    index[3] = push_write(17'h0140C, staged[127:96]);
+    wait_all();
+    expect_result(index[3], RESULT_ERROR, "commit while the core is in reset");
+    core_rst_n = 1'b1;
+    wait_core_up();
+    index[0] = push_write(17'h0140C, staged[127:96]);
+    wait_all();
+    expect_result(index[0], RESULT_OKAY, "repeated commit");
+    logged_writes(log_start, 17'h01400, staged, "commit repeated after a core reset", count);
+    check_word(17'h01400, staged, "commit repeated after a core reset");
+    words_checked = words_checked + 1;
+
+    // Quarter 3 ended by a core reset while the core holds it, then repeated
+    staged = test_word(22, 5);
+    preload_word(17'h1A000, test_word(22, 0));
+    core_busy = 30;
+    log_start = write_log_addr.size();
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      index[quarter] = push_write(17'(17'h1A000 + 4 * quarter), staged[32 * quarter +: 32]);
+    end
+    @(posedge req_valid);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_all();
+    expect_result(index[3], RESULT_ERROR, "commit cut by a core reset");
+    core_rst_n = 1'b1;
+    wait_core_up();
+    core_busy = 0;
+    index[0] = push_write(17'h1A00C, staged[127:96]);
+    wait_all();
+    expect_result(index[0], RESULT_OKAY, "repeated commit");
+    logged_writes(log_start, 17'h1A000, staged, "commit repeated after a cut", count);
+    check_word(17'h1A000, staged, "commit repeated after a cut");
+    words_checked = words_checked + 1;
+
+    // Quarter 1 of one word and quarter 3 of another commit the other word
+    staged = test_word(23, 6);
+    write_word(17'h01500, staged);
+    preload_word(17'h01600, test_word(24, 0));
+    preload_word(17'h14560, test_word(25, 0));
+    log_start = write_log_addr.size();
+    index[0] = push_write(17'h01604, 32'h6161_0001);
+    index[1] = push_write(17'h1456C, 32'h6262_0003);
+    wait_all();
+    expect_result(index[0], RESULT_OKAY, "quarter 1 of another word");
+    expect_result(index[1], RESULT_OKAY, "quarter 3 of a third word");
+    expected = {32'h6262_0003, staged[95:64], 32'h6161_0001, staged[31:0]};
+    logged_writes(log_start, 17'h14560, expected, "quarter 3 after quarter 1 of another word", count);
+    if (count != 1) begin
+      fail("quarter 3 after quarter 1 of another word was not performed");
+    end
+    check_word(17'h14560, expected, "quarter 3 after quarter 1 of another word");
+    check_word(17'h01600, test_word(24, 0), "word of the lone quarter 1");
+    words_checked = words_checked + 2;
+
+    $display("staging words checked: %0d", words_checked);
+  endtask
+
   initial begin
     string test;
     int core_half_ps;
@@ -838,6 +1399,9 @@ module host_tb;
       "basic": test_basic();
       "host_reset": test_host_reset();
       "core_reset": test_core_reset();
+      "read_reset": test_read_reset();
+      "write_reset": test_write_reset();
+      "staging": test_staging();
       default: fail({"unknown test ", test});
     endcase
 

@@ -2,13 +2,13 @@
 # Builds and runs the host interface unit benches with Verilator
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/host/unit
+out=${HOST_UNIT_OUT:-build/host/unit}
 mkdir -p "$out"
 
 build() {
   local top=$1
   shift
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
       --top-module "$top" -Mdir "$out/$top" "$@" > "$out/$top.build.log" 2>&1; then
     echo "build of $top failed, see $out/$top.build.log"
     return 1
@@ -31,10 +31,12 @@ run() {
     echo "FAIL  $name, see $log"
     failed=$((failed + 1))
   fi
-  grep -E "^(FIGURE|transfers|withdrawn|writes)" "$log" | sed 's/^/      /'
+  grep -E "^(FIGURE|transfers|withdrawn|writes|reads|staging)" "$log" | sed 's/^/      /'
 }
 
-rtl="rtl/bit_sync.sv rtl/reset_sync.sv rtl/ahb_slave.sv rtl/host_bridge.sv"
+# HOST_RTL points the bench at another copy of the host RTL
+rtl_dir=${HOST_RTL:-rtl}
+rtl="$rtl_dir/bit_sync.sv $rtl_dir/reset_sync.sv $rtl_dir/ahb_slave.sv $rtl_dir/host_bridge.sv"
 build host_tb $rtl tests/unit/host/host_tb.sv || failed=$((failed + 1))
 build clock_gate_tb rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv tests/unit/host/clock_gate_tb.sv || failed=$((failed + 1))
 
@@ -45,6 +47,11 @@ if [ "$failed" -eq 0 ]; then
   run host_tb +test=basic +core_half_ps=3333
   run host_tb +test=host_reset +core_half_ps=833
   run host_tb +test=core_reset +core_half_ps=833
+  run host_tb +test=read_reset
+  run host_tb +test=read_reset +core_half_ps=833
+  run host_tb +test=write_reset
+  run host_tb +test=write_reset +core_half_ps=833
+  run host_tb +test=staging
   run clock_gate_tb
 fi
 
