@@ -36,7 +36,8 @@ export SDC_FILE := $(SDC)
 export SYNTH_DIR := $(FLOW_DIR)/synth
 export ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-STAGE := python3 scripts/stage.py --stamps $(STAMPS)
+# RESTAMP=--restamp records the present files as built, once after the stamp's form changes.
+STAGE := python3 scripts/stage.py --stamps $(STAMPS) $(RESTAMP)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES)
 
 .PHONY: all synth floorplan scan gplace stitch place cts repair groute route eco fill gds final-image signoff image check-stitch check-place \

@@ -171,6 +171,8 @@ RTL freeze
 
 The RTL is frozen at commit bae7831, the last commit that changed ``rtl/``. The outline that 48% gives from the measured cell area is a core of 280.80 by 224.64 um (63,079 um2) inside a die of 282.96 by 226.80 um (64,175 um2), measured at the floorplan of run ``place_03``, where the macros (23,876 um2) and the cells at their scan-twin size (6,438 um2) fill 47.97% of the core. The core is 1.250 times as wide as it is high. From freeze on the flow keeps this outline, and a later RTL change needs a reason from a report, a review or a failing test.
 
+One such change has been made since. Commit 6d14279 gates ``s_axis_tready`` and ``m_axis_tvalid`` with the synchronized core reset instead of the raw pin (design review R20). It touches ``stream_in``, ``stream_out`` and the top level only, removes a few gates, and keeps the outline.
+
 Arrangement
 ~~~~~~~~~~~
 

@@ -95,7 +95,9 @@ def trace_chain(index, ports, instances, aliases, drivers):
             net = aliases[net]
         if net == f"scan_in[{index}]":
             break
-        if net in ports or re.sub(r"\[\d+\]$", "", net) in ports:
+        # A routed netlist drives the output port itself from its port buffer
+        at_start = net == f"scan_out[{index}]" and not members and not seen
+        if not at_start and (net in ports or re.sub(r"\[\d+\]$", "", net) in ports):
             raise ValueError(f"reaches port {net} instead of scan_in[{index}]")
         if net not in drivers:
             raise ValueError(f"net {net} has no driver")

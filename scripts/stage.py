@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 """Run one flow stage unless the content of its inputs is what its last run saw.
 
-The stamp holds a SHA-256 over the command, the listed variables and the bytes of every
-input (folders are walked). A stage whose stamp matches and whose outputs exist is skipped.
-Each run appends its wall time to times.csv beside the stamps.
+The stamp holds a SHA-256 over the command, the listed variables, THREADS and the bytes of
+every input (folders are walked). A leading 'taskset -c CPUS' is left out of it, since the
+cores a stage runs on do not change its result, while its thread count can. A stage whose
+stamp matches and whose outputs exist is skipped. Each run appends its wall time to
+times.csv beside the stamps. With --restamp, a stage whose outputs exist is recorded as
+built from its present inputs without running, which serves once after the stamp's form
+has changed.
 """
 
 import argparse
@@ -37,6 +41,7 @@ def main():
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--env", nargs="*", default=[])
     parser.add_argument("--log")
+    parser.add_argument("--restamp", action="store_true")
     if "--" not in sys.argv:
         sys.exit("stage: no command after --")
     split = sys.argv.index("--")
@@ -45,9 +50,12 @@ def main():
     if not command:
         sys.exit("stage: no command")
 
+    hashed = command
+    if len(command) > 3 and command[0] == "taskset" and command[1] == "-c":
+        hashed = command[3:]
     hasher = hashlib.sha256()
-    hasher.update(" ".join(command).encode() + b"\0")
-    for name in args.env:
+    hasher.update(" ".join(hashed).encode() + b"\0")
+    for name in sorted(set(args.env) | {"THREADS"}):
         hasher.update(f"{name}={os.environ.get(name, '')}".encode() + b"\0")
     for path in args.inputs:
         digest_path(hasher, path)
@@ -62,6 +70,14 @@ def main():
                 return
     if os.path.exists(stamp):
         os.remove(stamp)
+    if args.restamp:
+        missing = [path for path in args.outputs if not os.path.exists(path)]
+        if missing:
+            sys.exit(f"{args.name}: cannot restamp, no {' '.join(missing)}")
+        with open(stamp, "w") as out:
+            out.write(digest + "\n")
+        print(f"{args.name}: restamped")
+        return
 
     print(f"{args.name}: running", flush=True)
     start = time.monotonic()
