@@ -25,7 +25,7 @@ The sign-off command covers timing, layout and the testbench for Rawang-DSP. Fou
      - ``rules_bad.def`` and the placed database (``check-rules-bad``)
    * - ``check-rules-routed``
      - ``check_rules.tcl``
-     - routed database (``ROUTED_DATABASE``, ``7_route.odb`` by default), all three rules
+     - routed database (``ROUTED_DATABASE``, ``final.odb`` by default), all three rules
      -
    * - ``check-clock``
      - ``check_clock.tcl``
@@ -126,6 +126,34 @@ Results on the placed design
 
 The clock tree check is meant for the database of the tree stage, and it fails on the placed one as it must. Its figures rest on the placement estimate until the routed database and its SPEF are checked.
 
+Results on the routed design
+----------------------------
+
+These are the checks as ``make signoff`` runs them after the sign-off command, on run ``route_12`` (the flow of commit da626b8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 50 12
+
+   * - check
+     - input
+     - figures
+     - verdict
+   * - scan shift
+     - ``final.v``
+     - 16 chains of 337 to 593 flops, 9,228 flops, 2,324 bits compared, none wrong
+     - PASS
+   * - rules
+     - ``final.odb``
+     - padding 0 exceptions over 22,281 cells, bands 0 exceptions over 52,451 routed signal nets and the supply, clock 0 exceptions over 390 upper ``core_clk`` nets
+     - PASS
+   * - clock tree
+     - ``final.odb`` with ``final.spef``
+     - insertion 337.6 ps, skew 71.5 ps over 8,909 sinks, SLVT 9.3%
+     - PASS
+
+Until commit da626b8 the scan trace stopped at the first net of every chain of a routed netlist, because there the port buffer drives ``scan_out`` directly instead of through an assignment. The check had therefore only run on the stitched netlist before.
+
 Seen to fail
 ------------
 
@@ -144,6 +172,6 @@ Seen to fail
    * - ``5_place.odb`` with the clock rule asked for
      - Fails as asked for but not judged, since no upper ``core_clk`` net is routed.
    * - ``clock_bad.def``
-     - A root buffer feeding four flops and a chain of 16 SLVT buffers to a fifth. Insertion 388 ps, skew 357 ps and SLVT 72.7% all fail.
+     - A root buffer feeding four flops and a chain of 16 SLVT buffers to a fifth. Skew 248.1 ps and SLVT 72.7% fail, with an insertion of 274.0 ps (run of commit da626b8).
 
 The reset patch applies to the current ``stream_out.sv``. It has to be renewed when that part of the file changes, and the target then fails on the patch, not on the check.
