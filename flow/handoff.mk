@@ -7,10 +7,10 @@ HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 
 # Layout and mode constraints as the sign-off configuration names them
-HANDOFF_CONFIG = python3 -c "import tomllib; config = tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')); print($(1))"
-HANDOFF_DEF ?= $(shell $(call HANDOFF_CONFIG,config['files']['def']))
-HANDOFF_GDS ?= $(shell $(call HANDOFF_CONFIG,config['files']['gds']))
-HANDOFF_SDC = $(shell $(call HANDOFF_CONFIG,' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == '$(1)'))))
+HANDOFF_CONFIG = python3 scripts/signoff_config.py $(SIGNOFF_CONFIG) $(1)
+HANDOFF_DEF ?= $(shell $(call HANDOFF_CONFIG,files.def))
+HANDOFF_GDS ?= $(shell $(call HANDOFF_CONFIG,files.gds))
+HANDOFF_SDC = $(shell $(call HANDOFF_CONFIG,sdc.$(1)))
 
 # The views wait for the flow's GDS. Views of another layout can be made without running
 # the flow, for example: make handoff HANDOFF_FLOW= HANDOFF_DEF=build/flow/9_route.def
