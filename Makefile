@@ -42,7 +42,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl
 
 .PHONY: all synth floorplan scan gplace stitch place cts repair groute route eco fill gds final-image signoff image check-stitch check-place \
         check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow \
-        model-test signoff-function
+        model-test signoff-function unit
 
 all: check-place image
 
@@ -182,12 +182,19 @@ model-test:
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
 	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def -x checks build/cases tests/cases
 
+# Unit benches of the sequencer, datapath, row slices and host interface
+unit:
+	$(PIN) bash tests/unit/core/run.sh
+	$(PIN) bash tests/unit/dp/run.sh
+	$(PIN) bash tests/unit/rows/run.sh
+	$(PIN) bash tests/unit/host/run.sh
+
 # Testbench on the RTL, as the sign-off command runs it
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	scripts/ci_steps.sh model-test signoff-function ci-flow equivalence early check-scan check-reset check-rules checks-bad
+	scripts/ci_steps.sh model-test unit signoff-function ci-flow equivalence early check-scan check-reset check-rules checks-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/4_stitch.v $(STAMPS) $(LOGS) \
