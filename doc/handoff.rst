@@ -102,4 +102,4 @@ Abstract check
 What was not checked
 --------------------
 
-The views come from a layout that has not passed sign-off, and they are only as good as that layout. Until the README states that the block is signed off, the slack in the logs may be negative and every view must be taken as preliminary. The views themselves are checked only as far as the abstract check goes. In particular, the timing models are not compared with flat timing of the netlist and SPEF, which the sign-off does not judge either. The GDS is not compared with the abstract (top cell name, outline or pin shapes). The SRAM macros have no layout in the kit, so they are empty cells in the GDS and the SoC must supply their layout. No timing model is written for the ``shift`` mode.
+The views of run ``route_12`` come from the layout that ``signoff_04`` passed, and the abstract check passes on them. The timing-model sessions drop ``set_driving_cell`` and so see input transitions that no driver gives. Their own worst hold slack (-2.9 ps at FF, -0.4 ps at SS, on input ports) is therefore not a sign-off figure. The session of the ``func`` constraints, which keeps the drivers, saw +26.8 ps setup and +5.5 ps hold, and sign-off saw +33.6 and +7.1. The views themselves are checked only as far as the abstract check goes. In particular, the timing models are not compared with flat timing of the netlist and SPEF, which the sign-off does not judge either. The GDS is not compared with the abstract (top cell name, outline or pin shapes). The SRAM macros have no layout in the kit, so they are empty cells in the GDS and the SoC must supply their layout. No timing model is written for the ``shift`` mode.

@@ -6,7 +6,7 @@ Rawang-DSP is delivered as one hard block, ``rawang_dsp``, which the SoC instant
 Placement and pins
 ------------------
 
-The block is a rectangle of 1.25:1, with the core at 280.80 by 224.64 um in the current floorplan (run ``place_03``). The outline is fixed at RTL freeze. Pins sit on the edge of their neighbour:
+The block is a rectangle of 1.25:1, with the core at 280.80 by 224.64 um, fixed at run ``place_03``. The outline is fixed at RTL freeze. Pins sit on the edge of their neighbour:
 
 .. list-table::
    :header-rows: 1
@@ -84,4 +84,4 @@ The block has 16 scan chains: 15 on ``core_clk`` and one on ``hclk`` (``scan_in[
 Hand-off views
 --------------
 
-The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. The views built so far come from a run that is not signed off, so they are preliminary.
+The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. The views are built from the signed-off layout of run ``route_12`` (``runs/signoff_04.rst``).

@@ -19,3 +19,5 @@ route_10,gds,28.4,0.0,8.8,0,1,7630.3,48490,flow of commit 1dd9e11 rebuilt from s
 route_11,gds,28.8,0.0,5.4,0,0,7599.2,47843,control-store halves apart and the clock rule's nets routed first: no router marker and no clock-rule exception (runs/route_11.rst)
 signoff_02,signoff,41.5,0.0,8.7,0,1,7630.3,48490,whole sign-off of route_10 with --record: FAIL only on the record's pending row and the router marker that route_11 clears (runs/signoff_02.rst)
 route_12,gds,26.8,0.0,7.3,0,0,7682.8,48680,stream ports gated by the synchronized core reset (RTL for review case R20); flow of route_11 rebuilt from synthesis (runs/route_12.rst)
+signoff_03,signoff,33.6,0.0,7.1,0,0,7682.8,48680,whole sign-off of route_12 with --record: FAIL only on the record's own pending row (runs/signoff_03.rst)
+signoff_04,signoff,33.6,0.0,7.1,0,0,7682.8,48680,whole sign-off of route_12: SIGNOFF PASS, 29 checks passed (runs/signoff_04.rst)
