@@ -3,6 +3,7 @@
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
 build="$root/build/dp"
+mkdir -p "$build"
 
 for lanes in 8 4; do
   verilator --binary --timing -j 4 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT \
