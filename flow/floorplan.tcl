@@ -35,12 +35,12 @@ puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um, u
     $macro_area $cell_area $core_width $core_height \
     [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
-set core_left $core_margin
-set core_bottom $core_margin
+set core_left $core_margin_x
+set core_bottom $core_margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -die_area [list 0 0 [expr {$core_right + $core_margin_x}] [expr {$core_top + $core_margin_y}]] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -7,7 +7,10 @@ set aspect_ratio 1.25
 # Core outline fixed at RTL freeze: 48% of the core for macros and scan-sized cells (um)
 set frozen_core_width 280.800
 set frozen_core_height 224.640
-set core_margin 1.08
+# Die margins around the core: 1.35 um east and west, 1.08 um north and south, so that the
+# die is 283.50 x 226.80 um, exactly 1.25:1 on the 0.054 um site and 0.27 um row grid
+set core_margin_x 1.35
+set core_margin_y 1.08
 set west_column_width 26.0
 set macro_back_gap 0.216
 set macro_halo 2.0

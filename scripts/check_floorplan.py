@@ -12,6 +12,8 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E":
 BANK_ORIENTATION = {0: "R180", 1: "MX", 2: "MY", 3: "R0"}
 NORTH_BANKS = {0, 1}
 TOLERANCE_UM = 0.1
+# One site (0.054 um) on a 283.5 um die moves the ratio by 0.0002.
+ASPECT_TOLERANCE = 0.0002
 
 
 def read_settings(path):
@@ -111,9 +113,10 @@ class Checker:
         self.failures.append(text)
 
     def core(self, design):
-        margin = float(self.settings["core_margin"])
+        margin_x = float(self.settings["core_margin_x"])
+        margin_y = float(self.settings["core_margin_y"])
         left, bottom, right, top = design["die"]
-        return left + margin, bottom + margin, right - margin, top - margin
+        return left + margin_x, bottom + margin_y, right - margin_x, top - margin_y
 
     def box(self, component):
         width, height = self.masters[component["master"]]["size"]
@@ -125,14 +128,25 @@ class Checker:
         return self.masters.get(master, {}).get("class", "").startswith("BLOCK")
 
     def check_outline(self, design):
+        target = float(self.settings["aspect_ratio"])
+        die_left, die_bottom, die_right, die_top = design["die"]
+        die_width, die_height = die_right - die_left, die_top - die_bottom
+        die_aspect = die_width / die_height
+        self.figures["die_um"] = f"{die_width:.2f} x {die_height:.2f}"
+        self.figures["die_aspect"] = f"{die_aspect:.4f}"
+        # The die is the outline that the SoC sees; it must be the planned ratio to the grid.
+        if abs(die_aspect - target) > ASPECT_TOLERANCE:
+            self.fail(f"die aspect ratio {die_aspect:.4f} ({die_width:.3f} x {die_height:.3f} um), planned {target}")
         left, bottom, right, top = self.core(design)
         width, height = right - left, top - bottom
         aspect = width / height
         self.figures["core_um"] = f"{width:.2f} x {height:.2f}"
-        self.figures["aspect"] = f"{aspect:.3f}"
-        target = float(self.settings["aspect_ratio"])
-        if abs(aspect - target) > 0.01:
-            self.fail(f"aspect ratio {aspect:.3f}, planned {target}")
+        self.figures["aspect"] = f"{aspect:.4f}"
+        if abs(aspect - target) > ASPECT_TOLERANCE:
+            self.fail(f"core aspect ratio {aspect:.4f}, planned {target}")
+        frozen = (float(self.settings["frozen_core_width"]), float(self.settings["frozen_core_height"]))
+        if abs(width - frozen[0]) > TOLERANCE_UM or abs(height - frozen[1]) > TOLERANCE_UM:
+            self.fail(f"core {width:.3f} x {height:.3f} um, frozen at {frozen[0]} x {frozen[1]}")
         area = 0.0
         for name, component in design["components"].items():
             master = self.masters.get(component["master"])

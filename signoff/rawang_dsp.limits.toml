@@ -92,3 +92,9 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_simd_ops_per_cycle"
 min = 0.9
+
+# outline fixed at RTL freeze: a 1.25:1 die over the frozen 280.80 x 224.64 um core
+# (48% starting utilization) is 283.50 x 226.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 64298
