@@ -41,7 +41,7 @@ STAGE := python3 scripts/stage.py --stamps $(STAMPS) $(RESTAMP)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES)
 
 .PHONY: all synth floorplan scan gplace stitch place cts repair groute route eco fill gds final-image signoff image check-stitch check-place \
-        check-floorplan check-floorplan-bad ci-flow ci equivalence early clean-flow \
+        check-floorplan check-floorplan-bad check-floorplan-bad-outline timing-record ci-flow ci equivalence early clean-flow \
         model-test signoff-function unit
 
 all: check-place image
@@ -84,7 +84,7 @@ cts: place
 	    --outputs $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/6_cts.def --log $(LOGS)/6_cts.log -- $(PIN) $(PNR_RUN) flow/cts.tcl
 
 repair: cts
-	$(TREE_STAGE) repair --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/6_cts.odb $(TREE_COMMON) flow/repair.tcl \
+	$(TREE_STAGE) repair --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/6_cts.odb $(TREE_COMMON) flow/scan_order.tcl flow/repair.tcl \
 	    --outputs $(FLOW_DIR)/7_repair.odb $(FLOW_DIR)/7_repair.def --log $(LOGS)/7_repair.log -- $(PIN) $(PNR_RUN) flow/repair.tcl
 
 groute: repair
@@ -102,6 +102,28 @@ eco: route
 fill: eco
 	$(TREE_STAGE) fill --env DONT_USE_CELLS CORNERS --inputs $(FLOW_DIR)/9_eco.odb $(TREE_COMMON) flow/fill.tcl \
 	    --outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def --log $(LOGS)/10_fill.log -- $(PIN) $(PNR_RUN) flow/fill.tcl
+
+# Worst paths at SS and FF in the functional mode, and the hold buffers by class, of a routed
+# database, one corner in each session
+RECORD_DATABASE ?= $(FLOW_DIR)/final.odb
+RECORD_SPEF ?= $(FLOW_DIR)/final.spef
+RECORD_DIR ?= $(FLOW_DIR)/record
+RECORD_ENV = DONT_USE_CELLS='$(FLOW_DONT_USE)' RECORD_DATABASE=$(RECORD_DATABASE) RECORD_SPEF=$(RECORD_SPEF) \
+    RECORD_DIR=$(RECORD_DIR) RECORD_MODE_SDC=constraints/func.sdc
+
+timing-record: fill
+	@mkdir -p $(RECORD_DIR)
+	$(RECORD_ENV) CORNERS=slow $(PIN) $(PNR_RUN) flow/timing_record.tcl > $(RECORD_DIR)/slow.log 2>&1 \
+	    || { tail -n 20 $(RECORD_DIR)/slow.log; exit 1; }
+	$(RECORD_ENV) CORNERS=fast $(PIN) $(PNR_RUN) flow/timing_record.tcl > $(RECORD_DIR)/fast.log 2>&1 \
+	    || { tail -n 20 $(RECORD_DIR)/fast.log; exit 1; }
+	python3 scripts/path_record.py $(RECORD_DIR)/paths_slow.txt --title "worst setup paths, SS, func (ps)" \
+	    > $(RECORD_DIR)/record.txt
+	python3 scripts/path_record.py $(RECORD_DIR)/paths_fast.txt --title "worst hold paths, FF, func (ps)" \
+	    >> $(RECORD_DIR)/record.txt
+	cat $(RECORD_DIR)/hold_buffers.txt $(RECORD_DIR)/insertion_slow.txt $(RECORD_DIR)/insertion_fast.txt \
+	    >> $(RECORD_DIR)/record.txt
+	@cat $(RECORD_DIR)/record.txt
 
 # GDS: the routed DEF merged with the cells' layouts; the SRAMs have none and stay black boxes.
 PYTHON_EXE ?= python3
@@ -163,6 +185,19 @@ check-floorplan-bad:
 	    echo "check_floorplan.py rejected the bad floorplan, as it must"; \
 	fi
 
+# The check must also reject the real floorplan under the outline before the 1.25:1 die
+# (282.96 x 226.80 um), which tests/cases/checks/old_outline.sed writes into a copy.
+check-floorplan-bad-outline: stitch
+	sed -f tests/cases/checks/old_outline.sed $(FLOW_DIR)/2_scan.def > $(FLOW_DIR)/old_outline.def
+	@if $(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/old_outline.def --placed $(FLOW_DIR)/4_stitch.def \
+	        > $(LOGS)/check_floorplan_bad_outline.log 2>&1; then \
+	    echo "check_floorplan.py passed the old 1.2476:1 outline"; exit 1; \
+	elif grep -q 'die aspect ratio 1.2476' $(LOGS)/check_floorplan_bad_outline.log; then \
+	    echo "check_floorplan.py rejected the old outline by its die aspect ratio, as it must"; \
+	else \
+	    cat $(LOGS)/check_floorplan_bad_outline.log; echo "check_floorplan.py failed for another reason"; exit 1; \
+	fi
+
 # Equivalence of the last netlist of the CI flow with the RTL
 equivalence: stitch
 	$(STAGE) equivalence --inputs $(FLOW_DIR)/4_stitch.v $(RTL_FILES) $(TOOL_FILES) scripts/remove_port.py \
@@ -174,7 +209,7 @@ early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_stitch.def
 
 # CI: synthesis through global placement and stitching, then the checks
-ci-flow: stitch check-stitch check-floorplan check-floorplan-bad
+ci-flow: stitch check-stitch check-floorplan check-floorplan-bad check-floorplan-bad-outline
 
 # Model and the cases it generates; a rerun must give the committed files
 model-test:

@@ -169,7 +169,9 @@ The requirements fix the outline at a width to height of 1.25 and a starting uti
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit bae7831, the last commit that changed ``rtl/``. The outline that 48% gives from the measured cell area is a core of 280.80 by 224.64 um (63,079 um2) inside a die of 282.96 by 226.80 um (64,175 um2), measured at the floorplan of run ``place_03``, where the macros (23,876 um2) and the cells at their scan-twin size (6,438 um2) fill 47.97% of the core. The core is 1.250 times as wide as it is high. From freeze on the flow keeps this outline, and a later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit bae7831, the last commit that changed ``rtl/``. The outline that 48% gives from the measured cell area is a core of 280.80 by 224.64 um (63,079 um2), measured at the floorplan of run ``place_03``, where the macros (23,876 um2) and the cells at their scan-twin size (6,438 um2) fill 47.97% of the core. The core is 1.250 times as wide as it is high.
+
+The die is the outline that the SoC places, so it must have the same ratio. It is 283.50 by 226.80 um (64,297.8 um2), exactly 1.25:1, with margins of 1.35 um on the east and west sides and 1.08 um on the north and south sides. Both margins are whole sites (25 of 0.054 um) and rows (4 of 0.27 um), so the core and its rows keep their positions on the grid relative to the core origin at (1.35, 1.08) um. Until run ``route_14`` the die had equal margins of 1.08 um and measured 282.96 by 226.80 um, a ratio of 1.2476. The floorplan check holds the die and the core to 1.25 within 0.0002, the core to its frozen size, and the utilization at the floorplan to 48% within half a point. From freeze on the flow keeps this outline, and a later RTL change needs a reason from a report, a review or a failing test.
 
 One such change has been made since. Commit 6d14279 gates ``s_axis_tready`` and ``m_axis_tvalid`` with the synchronized core reset instead of the raw pin (design review R20). It touches ``stream_in``, ``stream_out`` and the top level only, removes a few gates, and keeps the outline.
 
@@ -191,7 +193,7 @@ Each slice's row logic (read path, write bus, VWR sections, A and B multiplexers
 Clock plan
 ----------
 
-``core_clk`` enters at the southwest corner, and every core sink lies in the band or at its edges. The upper tree is built by hand: a root buffer at the pin drives a trunk north through the host column and east along the band to its midpoint, and from there a one-dimensional H-tree (midpoint, quarters, eighths) feeds eight taps, each serving about 36 um of band. Every tap is then the same wire length from the root, the stream port registers included. Leaf trees are built per tap with a bounded skew, and the SRAM clock pins join the leaf trees after the tree is built. Clock gates are the leaf drivers, and each drives at most 32 flops directly.
+``core_clk`` enters at the southwest corner, and every core sink lies in the band or at its edges. The upper tree is built by hand: a root buffer at the pin drives a trunk north through the host column and east along the band to its midpoint, and from there a one-dimensional H-tree (midpoint, quarters, eighths) feeds eight taps, each serving about 36 um of band. Every tap is then the same wire length from the root, the stream port registers included. Leaf trees are built per tap with a bounded skew. Clock gates are the leaf drivers, and each drives at most 32 flops directly. Each SRAM clock pin gets a buffer of its own at the pin, fed from the tap above it, so the SRAMs are clocked about 40 ps ahead of the registers around them. The SRAM inputs need 50 ps of hold, and the early clock meets it without hold buffers on the register to SRAM paths, while the read paths, which start with the SRAM's 218 ps clock-to-output, gain the same time. This useful skew is why the SRAM pins are held only to the 80 ps skew limit, while the 60 ps target applies to the registers.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +253,7 @@ A rule script of the project's own reads the routed database and reports every e
 Test
 ----
 
-Full scan runs in 16 chains: 15 on ``core_clk``, balanced, and one on ``hclk``. Flops are swapped for scan flops after the floorplan, and chains are stitched by location after the first global placement. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The flow's own constraints leave ``scan_en`` free, so that hold repair sees the shift paths through gated registers, and the sign-off modes fix it by case analysis. Shift runs both clocks at 10 ns. Macros are outside the chains.
+Full scan runs in 16 chains: 15 on ``core_clk``, balanced, and one on ``hclk``. Flops are swapped for scan flops after the floorplan, and chains are stitched by location after the first global placement. Once the clock tree stands, each chain is regrouped by clock leaf net, keeping its flops and its ends. The SI pin needs about 27 ps of hold at FF, so a shift hop into a flop clocked a few ps later than its neighbour needs a hold buffer, and grouping the chain by leaf removes most such hops. No chain ends on a synchronizer's first stage, and a synchronizer's two stages stay together. Clock gates take ``scan_en`` on their test enable. The flow's own constraints leave ``scan_en`` free, so that hold repair sees the shift paths through gated registers, and the sign-off modes fix it by case analysis. Shift runs both clocks at 10 ns. Macros are outside the chains.
 
 Sizing
 ------

@@ -13,7 +13,8 @@ proc report_clock_tree {file} {
     set registers {}
     set macros {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
-        if {[get_property [$pin instance] is_macro]} continue
+        # The SRAMs' Liberty does not mark them as macros.
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
         set arrival [clock_arrival $pin]
         if {$arrival ne ""} { lappend registers [list $arrival [get_full_name $pin]] }
     }

@@ -21,8 +21,8 @@ set clock_net [[$block findBTerm core_clk] getNet]
 
 # SRAM clock pins off the tree
 #
-# The tree builder would put the macros on a tree of their own, clocked well before the
-# registers, so their pins join the register tree once it stands.
+# The tree builder would put the macros on a tree of their own, with no control over how far
+# ahead of the registers they are clocked, so their pins join the upper tree once it stands.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -139,50 +139,20 @@ clock_tree_synthesis -clk_nets $gated_nets {*}$leaf_options
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] [[[$block findBTerm hclk] getNet] getName]] \
     {*}$leaf_options
 
-# SRAM clock pins onto the nearest leaf net of the register tree
-proc register_leaf_nets {net} {
-    set found {}
-    set drives_registers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[$inst findITerm SI] ne "NULL"} { set drives_registers 1; continue }
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend found {*}[register_leaf_nets [$output getNet]]
-        }
-    }
-    if {$drives_registers} { lappend found $net }
-    return $found
-}
-set leaves {}
-foreach net $tap_nets { lappend leaves {*}[register_leaf_nets $net] }
+# SRAM clock pins, each on a buffer of its own at the pin, fed from the tap above it
+#
+# The buffer skips the leaf levels, so an SRAM is clocked about 40 ps ahead of the registers
+# around it. We keep that as useful skew: the SRAM inputs need 50 ps of hold, which register
+# to SRAM paths then meet without hold buffers, and the read paths gain the same time.
 set macro_buffers {}
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] -> pin_x pin_y
-    set best ""
-    foreach net $leaves {
-        foreach pin [$net getITerms] {
-            if {[[[$pin getInst] getMaster] isBlock]} continue
-            lassign [$pin getAvgXY] -> x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
-    # A macro far from every leaf gets a buffer of its own at its pin, fed from its tap, which
-    # keeps the slew and lands near the registers' arrival.
-    if {$best_distance > $macro_hook_reach * $dbu} {
-        set tap [expr {max(0, min(7, int(($pin_x - $core_left) * 8 / $band_width)))}]
-        set name clock_macro_[llength $macro_buffers]
-        set best [clock_buffer $name $macro_buffer_cell $pin_x $pin_y [lindex $tap_nets $tap]]
-        lappend macro_buffers [$block findInst $name]
-    }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] [$best getName] \
-        [expr {double($best_distance) / $dbu}]]
+    set tap [expr {max(0, min(7, int(($pin_x - $core_left) * 8 / $band_width)))}]
+    set name clock_macro_[llength $macro_buffers]
+    set net [clock_buffer $name $macro_buffer_cell $pin_x $pin_y [lindex $tap_nets $tap]]
+    lappend macro_buffers [$block findInst $name]
+    $iterm connect $net
+    puts "cts: [[$iterm getInst] getName] on $name from clock_tap_$tap"
 }
 
 apply_padding

@@ -6,6 +6,8 @@ source flow/rules.tcl
 source flow/clock_report.tcl
 
 read_db $build_dir/6_cts.odb
+source flow/scan_order.tcl
+order_scan_chains
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer

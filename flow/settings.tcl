@@ -57,8 +57,7 @@ set west_end_reach 0.0
 set east_end_reach 4.0
 set spine_reach 4.0
 
-# Clock tree. The trunk runs this far east of the core's west edge, and an SRAM further than
-# macro_hook_reach from every leaf gets a buffer of its own (um). Skew and slew are in ps.
+# Clock tree. The trunk runs this far east of the core's west edge (um). Skew and slew are in ps.
 set clock_estimate_layer M5
 set trunk_offset 13.0
 set upper_tree_cell BUFx16f_ASAP7_75t_SL
@@ -69,7 +68,6 @@ set leaf_max_skew 30
 set leaf_max_slew 70
 set even_max_skew 40
 set even_max_slew 60
-set macro_hook_reach 15.0
 set macro_buffer_cell BUFx4_ASAP7_75t_SL
 set gate_cell_small ICGx1_ASAP7_75t_L
 set gate_cell ICGx4_ASAP7_75t_L
