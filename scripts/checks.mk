@@ -38,11 +38,11 @@ EXPECT_FAIL = if $(1) > $(CHECK_LOG) 2>&1; then tail -n 20 $(CHECK_LOG); \
     echo "$@: failed as it must"
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad \
-        check-rules check-rules-routed check-rules-bad check-clock check-clock-bad
+        check-rules check-rules-routed check-rules-bad check-clock check-clock-bad check-path-record-bad
 
 checks: check-scan check-reset check-rules check-clock check-floorplan
 
-checks-bad: check-scan-bad check-reset-bad check-rules-bad check-clock-bad check-floorplan-bad
+checks-bad: check-scan-bad check-reset-bad check-rules-bad check-clock-bad check-floorplan-bad check-path-record-bad
 
 # Scan shift through every chain of a netlist
 check-scan: stitch
@@ -82,3 +82,8 @@ check-clock:
 check-clock-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call EXPECT_FAIL,CLOCK_DATABASE=$(CHECK_CASES)/clock_bad.def CLOCK_SDC=$(CHECK_CASES)/clock_bad.sdc $(CLOCK),^core_clk: skew [0-9.]+ ps$$)
+
+# The path summary of the run records must stop on a report that it can't read.
+check-path-record-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call EXPECT_FAIL,python3 scripts/path_record.py $(CHECK_CASES)/paths_bad.txt --count 1,no slack for the path)
