@@ -126,7 +126,7 @@ A second review of the plan, again from the plan and the requirements alone, fou
      - fixed
      - The raw ``core_rst_n`` pin forced ``s_axis_tready`` and ``m_axis_tvalid`` low asynchronously to ``core_clk``, so a front end that is not in reset could take a beat in part or go metastable.
      - Both outputs are gated by the synchronized reset, so they change only on rising ``core_clk`` edges. The integration notes ask for the neighbours to stay in reset at power-up until ``core_clk`` has made two edges.
-     - bench assertion that both outputs change only in a rising edge's time step, runs ``reset_core`` (pin falls 0.4 of a period after an edge while both streams move beats) and ``reset_pulse``; both fail on the previous RTL
+     - bench assertion that both outputs change only in a rising edge's time step, runs ``reset_core`` (pin falls 0.4 of a period after an edge, first with a beat waiting on ``m_axis_tready`` low, then while both streams move beats) and ``reset_pulse``; both fail on the previous RTL. At the first fall the sink also checks that the waiting beat stays valid through the second edge, which a design that lowers ``m_axis_tvalid`` on the first edge after the fall fails.
    * - R21
      - already handled
      - With a ring of four rows and a history depth of 1, popping rows 0 and 1 lets stream-in overwrite row 0 while the program still reads it, if the depth does not count the row popped last.

@@ -14,34 +14,23 @@ module axis_sink
   output logic         tready
 );
 
+  // Initialized in the declarations, as in axis_source
   logic [127:0] file_words[MAX_BEATS + 1];
   longint       arrival[MAX_BEATS];
-  int           count;
-  int           received;
-  longint       gap_every;
-  bit           enabled;
-  bit           force_ready;
-  longint       gate;
-  longint       cycle;
+  int           count = 0;
+  int           received = 0;
+  longint       gap_every = 0;
+  bit           enabled = 0;
+  bit           force_ready = 0;
+  longint       gate = -1;
+  longint       cycle = 0;
 
-  bit           waiting;
+  bit           waiting = 0;
   logic [127:0] waiting_data;
-  bit           released;
-  int           edges_since_fall;
+  bit           released = 0;
+  int           edges_since_fall = 0;
 
-  initial begin
-    count = 0;
-    received = 0;
-    gap_every = 0;
-    enabled = 0;
-    force_ready = 0;
-    gate = -1;
-    cycle = 0;
-    waiting = 0;
-    released = 0;
-    edges_since_fall = 0;
-    tready = 0;
-  end
+  initial tready = 0;
 
   task automatic load(string path, int ready_gap);
     int file;

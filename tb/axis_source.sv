@@ -13,23 +13,19 @@ module axis_source
   input  logic         tready
 );
 
+  // Initialized in the declarations, which run before any initial block, so that a load()
+  // from the testbench at time 0 is never undone
   logic [127:0] file_words[MAX_BEATS + 1];
-  int           count;
-  int           index;
-  int           accepted;
-  longint       gap_every;
-  bit           enabled;
-  longint       gate;
-  longint       cycle;
+  int           count = 0;
+  int           index = 0;
+  int           accepted = 0;
+  longint       gap_every = 0;
+  bit           enabled = 0;
+  longint       gate = -1;
+  longint       cycle = 0;
+  int           extra = 0;
 
   initial begin
-    count = 0;
-    index = 0;
-    accepted = 0;
-    gap_every = 0;
-    enabled = 0;
-    gate = -1;
-    cycle = 0;
     tvalid = 0;
     tdata = 0;
   end
@@ -51,6 +47,7 @@ module axis_source
   // Start again from the first beat; used only while the core is in reset
   task automatic restart();
     index = 0;
+    extra = 0;
     gate = -1;
     tvalid = 0;
   endtask
@@ -59,6 +56,12 @@ module axis_source
   task automatic set_gate(longint beats);
     @(negedge core_clk);
     gate = beats;
+  endtask
+
+  // Offer this many beats beyond the end of in.hex, starting on the next rising edge
+  task automatic add_beats(int beats);
+    @(negedge core_clk);
+    extra += beats;
   endtask
 
   // Valid is dropped one cycle in every gap_every, but never while a beat waits for ready
@@ -74,9 +77,9 @@ module axis_source
       #(DRIVE_DELAY_NS);
       if (tvalid && !tready)
         continue;
-      if (enabled && index < count && (gate < 0 || index < gate) && !(gap_every > 0 && cycle % gap_every == gap_every - 1)) begin
+      if (enabled && index < count + extra && (gate < 0 || index < gate) && !(gap_every > 0 && cycle % gap_every == gap_every - 1)) begin
         tvalid = 1;
-        tdata = file_words[index + 1];
+        tdata = index < count ? file_words[index + 1] : {4{32'(index)}};
       end
       else begin
         tvalid = 0;

@@ -566,6 +566,74 @@ module rawang_dsp_tb;
     $display("%t host transfers of other sizes and with hsel low checked", $realtime);
   endtask
 
+  // STATUS.DRAINED against the issue cycle of a HALT word
+  // The word waits on an empty input ring and row 2 is written seven cycles after row 1, so a read with
+  // HALTED and IN_EMPTY was sampled while the word's write-back was still in flight (t+1 to t+6).
+  // Each trial moves the rows one core cycle later against the reads.
+  localparam int         DRAIN_TRIALS = 28;
+  localparam int         DRAIN_MIN_HITS = 6;
+  localparam bit [31:0]  DRAIN_ROW = 900;
+  localparam bit [31:0]  DRAIN_WORD = 255;
+
+  // Load VWR 0 from the input ring, HALT
+  localparam bit [127:0] HALT_POP_WORD = 128'h0000_0000_0C00_0000_0000_0000_0000_0031;
+
+  task automatic poll_drain(int trial, inout int hits);
+    bit [31:0] status;
+
+    for (int read = 0; read < 40; read++) begin
+      host_read(REG_STATUS, status);
+      if (status & STATUS_RUNNING) begin
+        if (status & STATUS_DRAINED)
+          bench_fail($sformatf("drain trial %0d: STATUS 0x%02h shows DRAINED while RUNNING", trial, status));
+      end
+      else if (status & STATUS_IN_EMPTY) begin
+        hits++;
+        if (status & STATUS_DRAINED)
+          bench_fail($sformatf("drain trial %0d: STATUS 0x%02h shows DRAINED while IN_EMPTY is still set, so within six cycles of the HALT word's issue",
+                               trial, status));
+      end
+      else begin
+        if (!(status & STATUS_DRAINED))
+          bench_fail($sformatf("drain trial %0d: STATUS 0x%02h shows row 2 in the ring but no DRAINED, so more than seven cycles after the HALT word's issue",
+                               trial, status));
+        return;
+      end
+    end
+    bench_fail($sformatf("drain trial %0d: row 2 not in the input ring after 40 STATUS reads", trial));
+  endtask
+
+  task automatic check_drain_window();
+    int hits;
+
+    host_poll(REG_STATUS, STATUS_HALTED | STATUS_DRAINED, STATUS_HALTED | STATUS_DRAINED, -1);
+    host_write(REG_IN_BASE, DRAIN_ROW);
+    host_write(REG_IN_HIST, 0);
+    host_write(REG_START_PC, DRAIN_WORD);
+    for (int quarter = 0; quarter < 4; quarter++)
+      host_write(CONTROL_BASE + 16 * DRAIN_WORD + 4 * quarter, HALT_POP_WORD[32 * quarter +: 32]);
+
+    hits = 0;
+    for (int trial = 0; trial < DRAIN_TRIALS; trial++) begin
+      host_write(REG_IN_LEN, 2);
+      host_write(REG_CTRL, CTRL_START);
+      fork
+        begin
+          wait_core(4 + trial);
+          source.add_beats(4);
+          wait_core(7);
+          source.add_beats(4);
+        end
+        poll_drain(trial, hits);
+      join
+    end
+
+    if (hits < DRAIN_MIN_HITS)
+      bench_fail($sformatf("drain window: %0d STATUS reads in %0d trials fell between the HALT word and row 2, expected at least %0d",
+                           hits, DRAIN_TRIALS, DRAIN_MIN_HITS));
+    $display("%t DRAINED clear in %0d STATUS reads within six cycles of a HALT word's issue, set in every read after", $realtime, hits);
+  endtask
+
   task automatic run_standard();
     power_on();
     start_streams();
@@ -573,6 +641,8 @@ module rawang_dsp_tb;
     finish_streams();
     if (test_name == "host")
       host_extras();
+    if (test_name == "loops")
+      check_drain_window();
     if (meta[2] != 0)
       report_performance();
     pass();
@@ -606,6 +676,53 @@ module rawang_dsp_tb;
     $display("%t %0d control words kept through the core reset", $realtime, words);
   endtask
 
+  // Core reset with an m_axis beat waiting on tready low
+  // The beat must stay valid and unchanged on the first two edges after the fall, and the sink judges it
+  // there. The input side is let fill up first, so that only m_axis has anything to show at the fall.
+  task automatic reset_with_beat_waiting();
+    process script;
+    int     stalled;
+
+    fork
+      begin
+        script = process::self();
+        run_script();
+      end
+    join_none
+
+    wait_beats(sink.count / 8, "reset_core, traffic before the first reset");
+    bus_lock.get(1);
+    host.drain();
+    sink.set_gate(sink.received);
+
+    stalled = 0;
+    for (int cycle = 0; cycle < 1000 && stalled < 8; cycle++) begin
+      @(posedge core_clk);
+      stalled = s_axis_tready === 1'b0 ? stalled + 1 : 0;
+    end
+    @(posedge core_clk);
+    #(core_period_ns * 0.4);
+    if (!(sink.waiting && m_axis_tvalid && !m_axis_tready && !s_axis_tready))
+      bench_fail($sformatf("reset_core: expected an m_axis beat waiting and s_axis stalled before the first reset, seen m_axis_tvalid %b, m_axis_tready %b, s_axis_tready %b",
+                           m_axis_tvalid, m_axis_tready, s_axis_tready));
+
+    $display("%t core_rst_n falls with an m_axis beat waiting on tready low and s_axis stalled (%0d beats in, %0d out)",
+             $realtime, source.accepted, sink.received);
+    core_rst_n = 0;
+    wait_core(2);
+    #0.1;
+    $display("%t the waiting beat stayed on m_axis through the second edge after the fall", $realtime);
+
+    wait_core(8);
+    source.restart();
+    sink.restart();
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_hclk(4);
+    script.kill();
+    bus_lock.put(1);
+  endtask
+
   // core_rst_n alone in mid-traffic, with a host access in flight
   task automatic run_reset_core();
     process        script;
@@ -633,6 +750,7 @@ module rawang_dsp_tb;
 
     power_on();
     start_streams();
+    reset_with_beat_waiting();
     fork
       begin
         script = process::self();

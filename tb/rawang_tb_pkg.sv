@@ -62,10 +62,13 @@ package rawang_tb_pkg;
   localparam bit [31:0] CONTROL_BASE   = 32'h01000;
   localparam bit [31:0] SCRATCH_BASE   = 32'h10000;
 
-  localparam bit [31:0] CTRL_HALT = 32'h2;
+  localparam bit [31:0] CTRL_START = 32'h1;
+  localparam bit [31:0] CTRL_HALT  = 32'h2;
 
-  localparam bit [31:0] STATUS_RUNNING = 32'h1;
-  localparam bit [31:0] STATUS_HALTED  = 32'h2;
+  localparam bit [31:0] STATUS_RUNNING  = 32'h1;
+  localparam bit [31:0] STATUS_HALTED   = 32'h2;
+  localparam bit [31:0] STATUS_DRAINED  = 32'h4;
+  localparam bit [31:0] STATUS_IN_EMPTY = 32'h8;
 
   localparam bit [31:0] NO_GATE = 32'hFFFF_FFFF;
 
