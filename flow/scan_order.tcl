@@ -22,7 +22,17 @@ proc scan_load {net} {
     return $found
 }
 
-# The pin that takes a chain's end: scan_out, or the input of the buffers and inverters ahead of it
+proc sink_count {net} {
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+    }
+    return $sinks
+}
+
+# The pin that takes a chain's end: scan_out, or the input of the buffers and inverters that
+# drive nothing but scan_out. A cell that also drives logic stays on the last flop, since it
+# carries that flop's output to the design.
 proc chain_end {scan_out} {
     set end $scan_out
     set net [$scan_out getNet]
@@ -31,18 +41,31 @@ proc chain_end {scan_out} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        if {[sink_count $net] != 1 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
         set end [$driver findITerm A]
         set net [$end getNet]
     }
     return $end
 }
 
+# Whether a net reaches another through buffers and inverters
+proc reaches {net target} {
+    if {$net eq $target} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [reaches [[$inst findITerm Y] getNet] $target]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc chain_members {chain end} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set members {}
-    while {[$end getNet] ne $net} {
+    while {![reaches $net [$end getNet]]} {
         set next [scan_load $net]
         if {[llength $next] > 1} { error "scan order: [$net getName] feeds two scan inputs" }
         if {$next eq "" || [llength $members] > 20000} { error "scan order: chain $chain breaks at [$net getName]" }
@@ -66,14 +89,40 @@ proc remove_unloaded_buffer {net} {
     remove_unloaded_buffer $input
 }
 
+# The driver of every input pin that is not a scan input
+proc input_drivers {} {
+    set drivers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver "[[$other getInst] getName]/[[$other getMTerm] getName]" }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set driver [$bterm getName] }
+            }
+            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $driver
+        }
+    }
+    return $drivers
+}
+
 proc order_scan_chains {} {
     set block [ord::get_db_block]
+    set before [input_drivers]
+    set ends {}
     set crossings_before 0
     set crossings_after 0
     for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set end [chain_end [$block findBTerm "scan_out\[$chain\]"]]
         set members [chain_members $chain $end]
+        if {[string match *dbITerm $end] && [sink_count [[[$end getInst] findITerm Y] getNet]] == 1} {
+            lappend ends "[[$end getInst] getName]/[[$end getMTerm] getName]"
+        }
         set first_net [[[lindex $members 0] findITerm SI] getNet]
 
         # Units of one flop, or a synchronizer's two stages
@@ -118,4 +167,16 @@ proc order_scan_chains {} {
         foreach net [lsort -unique $old_nets] { remove_unloaded_buffer $net }
     }
     puts "scan order: leaf crossings along the chains $crossings_before before, $crossings_after after"
+
+    # Only scan inputs and the chain ends may have changed their drivers.
+    set after [input_drivers]
+    set changed 0
+    dict for {pin driver} $before {
+        if {$pin in $ends || ![dict exists $after $pin]} continue
+        if {[dict get $after $pin] ne $driver} {
+            puts "scan order: $pin moved from $driver to [dict get $after $pin]"
+            incr changed
+        }
+    }
+    if {$changed} { error "scan order: $changed logic inputs changed their drivers" }
 }
