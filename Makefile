@@ -142,8 +142,10 @@ final-image: fill
 	    IMAGE_FILE=$(FLOW_DIR)/final.png openroad -exit -no_init flow/image.tcl
 
 # Sign-off of the routed design, one run at a time
+SIGNOFF_JOBS ?= 4
+
 signoff: gds
-	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 4; status=$$?; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	$(MAKE) --no-print-directory checks check-rules-routed SCAN_NETLIST=$(FLOW_DIR)/final.v \
 	    CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef ROUTED_DATABASE=$(FLOW_DIR)/final.odb || status=1; \
 	exit $$status
@@ -157,6 +159,13 @@ image: place
 readme-image: fill
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=doc/images/routed.png \
 	    IMAGE_RESOLUTION=0.5 openroad -exit -no_init flow/image.tcl > $(LOGS)/readme_image.log 2>&1
+
+# The README's floorplan picture: macros, cell density and the core_clk tree above the leaf.
+# It has no flow prerequisite, so that it can be drawn from any stage's DEF without a rebuild.
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
+.PHONY: readme-picture
+readme-picture:
+	$(PIN) $(PYTHON_EXE) scripts/floorplan_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEF) --out doc/images/floorplan.png
 
 # Checks on the stitched and the legalized design
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
