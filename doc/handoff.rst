@@ -25,12 +25,18 @@ Views
    * - ``rawang_dsp.v``
      - netlist of the routed block, without fill and tap cells
      -
-   * - ``rawang_dsp_slow.lib``
+   * - ``rawang_dsp_func_slow.lib``
      - timing model
      - SS, 0.63 V, 100 C, ``func``
-   * - ``rawang_dsp_fast.lib``
+   * - ``rawang_dsp_func_fast.lib``
      - timing model
      - FF, 0.77 V, 0 C, ``func``
+   * - ``rawang_dsp_shift_slow.lib``
+     - timing model
+     - SS, 0.63 V, 100 C, ``shift``
+   * - ``rawang_dsp_shift_fast.lib``
+     - timing model
+     - FF, 0.77 V, 0 C, ``shift``
    * - ``rawang_dsp_slow.spef``, ``rawang_dsp_fast.spef``
      - parasitics of every routed net
      - slow, fast
@@ -38,30 +44,34 @@ Views
      - the block's constraints as they stand on the routed layout
      - ``func``, ``shift``
 
-The views are written by five sessions of the router, each of which reads the layout's DEF afresh. The logs, with the worst setup and hold slack that each timing session saw, are in ``build/handoff/logs/``.
+The views are written by nine sessions of the router (the abstract, one extraction for each corner, one model for each mode and corner, and one SDC for each mode), each of which reads the layout's DEF afresh. The logs, with the worst setup and hold slack that each timing session saw, are in ``build/handoff/logs/``.
 
 Abstract
 --------
 
 The abstract closes every layer that the block uses (M1 to M9 and the threshold-voltage implants) over the whole outline, except for the reserved bands on M6 and M7. The manufacturability rules leave 64 of every 256 tracks on these two layers to the SoC's own nets. They are counted on the track grid from the core origin, and the flow keeps them free of all metal inside the block. In the abstract each band is an opening across the whole block, from half a pitch below its first track to half a pitch above its last.
 
-With the M6 and M7 pitch of 0.064 um and the core origin at (1.08, 1.08) um, the first track at or above the origin is at 1.104 um, so the first band runs from 1.072 to 5.168 um, and a new band starts every 16.384 um. M6 is horizontal and has 14 bands across the 226.8 um height. M7 is vertical and has 18 across the 282.96 um width, the last one cut short by the end of the track grid at 282.928 um. We take the band positions from the same routine that placed the routing blockages, so the abstract and the layout cannot disagree.
+The M6 and M7 pitch is 0.064 um and a new band starts every 16.384 um. The core origin is at (1.35, 1.08) um from the block's southwest corner. M6 is horizontal, its first track at or above the origin is at y = 1.104 um, and its 14 bands run from 1.072 to 5.168 um, from 17.456 to 21.552 um and so on up to 214.064 to 218.160 um. M7 is vertical, its first track at or above the origin is at x = 1.360 um, and its 18 bands run from 1.328 to 5.424 um, from 17.712 to 21.808 um and so on up to 263.472 to 267.568 um. The last M7 band starts at 279.856 um and is cut short by the block's east edge at 283.500 um. We take the band positions from the same routine that placed the routing blockages, so the abstract and the layout cannot disagree.
 
 Signal pins are on M4 (west and east edges) and M5 (south edge). VDD and VSS are pins on the M9 straps, where the SoC's M8 and M9 mesh connects.
 
 Pin order
 ---------
 
-``rawang_dsp_pins.csv`` is read from the placed pins of the layout. It has one row per pin, with the columns ``edge``, ``order``, ``pin``, ``layer`` and ``position_um``. Pins on the south and north edges are numbered from the west end, and pins on the west and east edges from the south end. The position is the pin's centre along its edge, measured from the block's southwest corner. For example, ``south,1,core_clk,M5,1.692`` is the first pin from the southwest corner. In the current floorplan the south edge carries 128 pins, the west and east edges 130 each and the north edge none. The supply pins are left out, since they are straps inside the outline.
+``rawang_dsp_pins.csv`` is read from the placed pins of the layout. It has one row per pin, with the columns ``edge``, ``order``, ``pin``, ``layer`` and ``position_um``. Pins on the south and north edges are numbered from the west end, and pins on the west and east edges from the south end. The position is the pin's centre along its edge, measured from the block's southwest corner. For example, ``south,1,core_clk,M5,1.932`` is the first pin from the southwest corner. In the current floorplan the south edge carries 128 pins, the west and east edges 130 each and the north edge none. The supply pins are left out, since they are straps inside the outline.
 
 Timing models and parasitics
 ----------------------------
 
-Each timing model is written in a session that loads only its own corner's libraries. With both corners loaded, the fast model would get the slow corner's clock-to-output times, which hides hold misses at the top. The models are written in the functional mode, from the block's SDC with every ``set_driving_cell`` line left out. The timer would otherwise count the clock port's driving cell into every arc, and hold at the top would then read about 25 ps better than flat timing.
+The parasitics come from one extraction session at each corner, which writes ``rawang_dsp_slow.spef`` or ``rawang_dsp_fast.spef``. ASAP7 has one set of extraction rules, so the two files carry the same values. They are kept as two files so that a flat timing run at the top can name one per corner.
 
-The session extracts the routed layout, writes the SPEF and reads it back before the model is written. ASAP7 has one set of extraction rules, so the slow and the fast SPEF carry the same values. They are kept as two files so that a flat timing run at the top can name one per corner.
+The SoC times the block in the functional mode for its own closure and in the shift mode for its scan chains, which run through the block from ``scan_in`` to ``scan_out``. ``make handoff`` therefore writes one model for each mode at each corner, each in a session of its own (``make handoff-func-slow``, ``handoff-shift-fast`` and so on). A session loads only its own corner's libraries, reads that corner's SPEF and the mode's constraints, and writes the model. With both corners loaded, the fast model would get the slow corner's clock-to-output times, which hides hold misses at the top. The constraints are read from copies of the block's SDC with every ``set_driving_cell`` line left out. The timer would otherwise count the clock port's driving cell into every arc, and hold at the top would then read about 25 ps better than flat timing.
 
-The timing model leaves out exceptions given with ``-to`` or ``-through``. In our constraints these are only the clock-to-clock bounds of the host bridge crossing, which lie inside the block. The one port path that crosses clocks, ``core_rst_n`` into the ``hclk`` reset synchronizer, keeps its own ``-from`` exceptions. The SRAM macros have one typical view, so every arc through them is an estimate at both corners.
+The shift models carry the same arcs as the functional ones, except that ``core_rst_n`` has none, because the shift mode holds it high. ``scan_en`` has no arcs in any model, since both modes hold it by case analysis. Where the SoC times the change of ``scan_en`` between shift and capture, it needs the flat netlist and SPEF.
+
+The models' clock-to-output arcs and the insertion at their clock pins are written without the on-chip variation derates, while their setup and hold arcs already contain them. The SoC must therefore apply the block's 5% early and late derates to the model cell, as our own check does.
+
+The timing model leaves out exceptions given with ``-to`` or ``-through``. In our constraints these are only the clock-to-clock bounds of the host bridge crossing, which lie inside the block. The model's setup arcs of ``core_rst_n`` count from the clock pin like every other arc, so the block's ``set_max_delay -ignore_clock_latency`` bound on that pin is not in the model, and the SoC has to set its own. The SRAM macros have one typical view, so every arc through them is an estimate at both corners.
 
 Constraints
 -----------
@@ -98,6 +108,65 @@ Abstract check
      - the abstract's size must equal the DEF's outline
 
 ``make check-handoff-bad`` runs the check on ``tests/cases/checks/abstract_bad.lef``, a small abstract that closes the second M6 band and has no pin for ``scan_out[1]``. The target passes only if the check fails and reports both faults.
+
+Timing model check
+------------------
+
+``make check-timing-model`` compares each of the four models with flat timing of ``rawang_dsp.v`` and the corner's SPEF (``check-timing-model-func-slow`` and so on for one model). Both sides are timed in OpenSTA, the timer of the sign-off's timing checks, under the same constraints. The model side is a small wrapper netlist with one instance of the model cell, whose ports carry the block's port names, so the same SDC applies to both. For each input and each capturing clock the check takes the worst setup and hold slack for a rising and a falling input. For each output and each launching clock it takes the worst slack at the output's setup and hold for a rising and a falling output. It also reads the earliest and latest insertion of each clock. An arc on one side only, a line that the comparison can't read or a timing session that stops with an error fails the check.
+
+The constraints are the model's own, read the same way on both sides, with three differences from the model session. The ``set_max_delay`` bounds are left out on both sides, since with ``-ignore_clock_latency`` they take the clock tree out of the ``core_rst_n`` paths, while a model arc always counts from the clock pin. The port budgets count from the clock ports rather than from a reference register, since a model has no registers to refer to. OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in the shift mode every register behind one of the 188 clock gates would be left unclocked. The check holds SE at 0 on the gates alone, which reopens their rising arc and leaves the scan flops in shift. The insertion is compared without derates on the flat side, because the model gives it without them.
+
+The comparison takes the model's figure less the flat one. For the checks and the outputs this is a difference in slack, so a positive difference means the model is optimistic. For the insertion it is a difference in latency. Every difference is written to ``build/handoff/checks/MODE-CORNER/differences.csv``, and the largest in each class of arc to ``summary.csv`` beside it.
+
+Bounds
+~~~~~~
+
+An arc may be optimistic by at most 2 ps, and an insertion may differ by at most 2 ps either way. The model's own construction leaves about 1.3 ps. The constraints leave the inputs undriven, so every data and clock pin of the model sees a 0 ps transition, which is the first index of each setup and hold table, and those arcs are read exactly apart from the rounding of the written values to 0.01 ps. The clock-to-output tables are read at the SDC's 5 fF load, between two load indices (0.37 and 5.76 fF on ``scan_out[14]`` at SS), where the linear interpolation is off by 0.07 ps at most. The timer also adds the output pin's own capacitance (up to 0.88 fF) to the load, which reads the outputs up to 1.2 ps late. On the SoC's side an error in an arc moves the slack at that port by the same amount. Both clocks carry 8 ps of hold uncertainty, and we allow the model a quarter of it. A model that is optimistic by more would let a real miss at the top through.
+
+A pessimistic arc only costs the SoC margin, so it is bounded by what the SoC can give up: 1% of the period of its clock in the mode, that is 11.1 ps on ``core_clk`` and 33.3 ps on ``hclk`` in ``func``, and 100 ps on both in ``shift``. The bound is needed because the models are written by the router, whose timer and OpenSTA differ on the AHB input nets. On the path of ``hwdata[17]`` at SS the port buffer drives its net into an AO32, and OpenSTA gives that stage up to 17.6 ps more than the router does. The models therefore show those arcs up to 17.6 ps pessimistic against OpenSTA, while against the router's own flat timing of the same netlist and SPEF they agree within 1.2 ps on every arc. We have not found why only the AHB inputs show it. Some stream and scan inputs drive nets with as much wire capacitance and agree within 0.5 ps.
+
+``make check-timing-model-bad`` copies the functional SS model with the hold arc of ``s_axis_tdata[0]`` to ``core_clk`` made 10 ps easier in both its tables (``tests/cases/checks/timing_model_bad.py``) and runs the check on the copy. The target passes only if the check fails on both transitions of that arc and on nothing else. ``make handoff`` runs both targets after the models.
+
+GDS check
+---------
+
+The hand-off GDS is the flow's merge of the routed DEF with the layouts of the standard cells. KLayout's DEF reader draws the routing, the pins and the outline with the layer map of the kit's technology file (``asap7.lyt``), and the merge puts each cell's own layout in place of its LEF view. ``make check-handoff-gds`` reads this GDS against the abstract and the DEF that both were written from (``scripts/check_gds.py``), with the layer numbers of the same technology file: pin shapes on datatype 251 and labels on datatype 2 of M4, M5 and M9, and the outline on layer 235. It fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - fault
+     - what is compared
+   * - name
+     - the GDS top cell must be the abstract's macro, ``rawang_dsp``, and so must the abstract's ``FOREIGN`` cell
+   * - outline
+     - the one box on the outline layer of the top cell must equal the abstract's ``SIZE`` at its ``ORIGIN``, and the top cell's bounding box must equal that box too, so that any shape outside the outline fails
+   * - pin shape and layer
+     - every rectangle of every pin of the abstract, supply pins included, must lie inside pin shapes of the same metal, and a pin whose label lies on another metal is reported as on the wrong layer
+   * - pin label
+     - every pin must have a label with its name on the label layer of its metal, lying on one of the pin's rectangles, and every text in the top cell must name a pin
+   * - SRAM placement
+     - every SRAM that the DEF places must have a reference in the top cell with the same cell, position and orientation, and every SRAM reference must have such a placement
+   * - SRAM footprint
+     - each footprint must lie inside the outline, and the abstract must obstruct every layer of the SRAM's LEF (M1 to M4) over it
+
+The DEF gives a placed macro's lower-left corner and orientation, while the GDS gives the transformation of the cell's origin, and the check turns one into the other with the macro's size from its LEF. For example, ``g_slice[0].u_row_slice.g_bank[0].u_spad_ram.u_macro`` is placed ``S`` at (27.35, 141.72) um in the DEF, so its reference in the GDS is rotated by 180 degrees with its origin at (44.07, 225.72) um. A check that can't run fails as well: a missing file, a line that can't be read, a pin shape given as a polygon or path, an abstract without pins, a DEF without SRAMs, or a GDS with other than one top cell.
+
+``make check-handoff-gds-bad`` writes a copy of the hand-off GDS with three faults (``tests/cases/checks/gds_bad.py``): the label of ``core_rst_n`` moved 1 um north off its pin, the pin shape and label of ``scan_en`` moved from M5 to M4, and the reference of ``u_control_store.u_cstore_ram_lo.u_macro`` deleted. The target passes only if the check fails with exactly these three faults.
+
+SRAM layouts
+------------
+
+The kit has no layout for the SRAMs, so the GDS holds ``fakeram_256x128`` (16.72 by 84.0 um, 16 references, ``g_slice[0..3].u_row_slice.g_bank[0..3].u_spad_ram.u_macro``) and ``fakeram_256x64`` (16.72 by 42.0 um, 2 references, ``u_control_store.u_cstore_ram_hi.u_macro`` and ``u_control_store.u_cstore_ram_lo.u_macro``) as empty cells. The SoC must supply their layouts, each meeting these conditions:
+
+- its top cell has exactly the name above, so that it takes the place of the empty cell when the SoC streams in the block;
+- its origin is the lower-left corner of the macro's LEF outline, because the references place the cell by its origin;
+- its outline and pins agree with the LEF that the block was placed and routed with (``fakeram_256x128.lef`` and ``fakeram_256x64.lef`` of the ASAP7 platform), with the pins on M4 at the macro's west edge, where the block's wires end;
+- it has no metal on M5 or above, since the LEF obstructs only M1 to M4 and the block's wires run over the SRAMs on M5 and up;
+- it passes its own DRC and LVS.
+
+An SRAM with a different LEF needs the block placed and routed again, since swapping cells in the GDS can't move the block's wires. Inside the SRAM footprints our checks see only empty cells, so the connections at the SRAM pins are checked in layout only by a DRC and LVS with the SRAM layouts in place.
 
 What was not checked
 --------------------
