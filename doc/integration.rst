@@ -6,7 +6,7 @@ Rawang-DSP is delivered as one hard block, ``rawang_dsp``, which the SoC instant
 Placement and pins
 ------------------
 
-The block is a rectangle of 1.25:1, with the core at 280.80 by 224.64 um, fixed at run ``place_03``. The outline is fixed at RTL freeze. Pins sit on the edge of their neighbour:
+The block is 283.50 by 226.80 um, exactly 1.25:1, with its origin at the southwest corner. The core starts at (1.35, 1.08) um and measures 280.80 by 224.64 um. The block is built, timed and checked in orientation R0 (N) only, and that is the orientation we release. Each interface then faces its neighbour, and the reserved bands (below) sit where this page gives them. A mirrored instance would put the stream ports on the wrong sides, and since neither side of the block is a whole number of M6 or M7 pitches (0.064 um), its tracks would no longer fall on the SoC's grid. The SoC should place each instance with its origin on a multiple of 1.728 um in x and 8.64 um in y, the common multiples of the 0.054 um site, the 0.27 um row and the 0.064 um M6 and M7 pitch, so that rows and tracks line up with the SoC's own.
 
 .. list-table::
    :header-rows: 1
@@ -16,33 +16,105 @@ The block is a rectangle of 1.25:1, with the core at 280.80 by 224.64 um, fixed 
      - edge
      - neighbour
    * - ``s_axis_*``
-     - west
+     - west, M4
      - digital front end, adjacent
    * - ``m_axis_*``
-     - east
+     - east, M4
      - channel decoder, across the die
    * - AHB, ``hclk``, ``hresetn``, ``scan_*``
-     - south, west end
+     - south, M5, west end
      - SoC fabric and test controller
    * - ``core_clk``, ``core_rst_n``
-     - southwest corner
+     - south, M5, southwest corner
      - SoC clock spine
 
-The pin order on each edge is written by the flow from the placed database, and is delivered with the hand-off views.
+The pin order comes with the hand-off as ``rawang_dsp_pins.csv``, one row per signal pin with the columns ``edge``, ``order``, ``pin``, ``layer`` and ``position_um``. South and north pins are numbered from the west end, west and east pins from the south end, and ``position_um`` is the pin's centre along its edge from the block's southwest corner. In route_15 the first rows are ``south,1,core_clk,M5,1.932`` and ``south,2,core_rst_n,M5,2.556``. The south edge carries 128 pins, the west and east edges 130 each and the north edge none. ``doc/handoff.rst`` describes the file and the checks on it.
+
+Reserved bands
+--------------
+
+A quarter of the M6 and M7 tracks, in bands of 64 tracks in every 256, is kept free of all metal inside the block for the SoC's own nets across the cluster. The LEF abstract leaves them open. Positions are from the block's origin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 24 24 22
+
+   * - layer
+     - direction
+     - first band (um)
+     - band period (um)
+     - bands
+   * - M6
+     - horizontal
+     - y = 1.072 to 5.168
+     - 16.384
+     - 14, the last at 214.064 to 218.160
+   * - M7
+     - vertical
+     - x = 1.328 to 5.424
+     - 16.384
+     - 18, the last at 279.856 to 283.500, cut by the east edge
+
+Everything else on M1 to M7 is taken by the block, and M8 and M9 carry only its supply mesh.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 900 MHz and must arrive at the southwest corner from the SoC clock spine. The block's insertion delay target is at most 350 ps, the same as the other three clusters, so the SoC can balance the four with equal spine branches. ``hclk`` runs at 300 MHz and is asynchronous to ``core_clk``. Both clocks run at 10 ns in scan shift.
+``core_clk`` runs at 900 MHz and enters at the pin 1.932 um from the southwest corner on M5, from the SoC clock spine. ``hclk`` runs at 300 MHz, is asynchronous to ``core_clk``, and enters on the south edge at 24.588 um. Both clocks run at 10 ns in scan shift. The insertion delay from each pin to the block's sinks is:
 
-``core_rst_n`` is asynchronous at the pin and must be held low for at least four ``core_clk`` cycles with the clock running. ``hresetn`` follows the AHB rule: it is released on an ``hclk`` edge and is timed as an AHB input. Each reset acts on its own domain only.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
 
-The stream handshakes ``s_axis_tready`` and ``m_axis_tvalid`` come from ``core_clk`` registers and the synchronized reset, never from the pin, so a reset of the cluster alone gives the front end and the channel decoder only synchronous edges. They close right after the second ``core_clk`` edge with ``core_rst_n`` low. At power-up they are undefined until that edge, so the front end and the channel decoder must be held in reset until ``core_clk`` has made two edges with ``core_rst_n`` low. A power-up sequence that holds them in reset as long as the cluster, four cycles with the clock running, meets this.
+   * - clock
+     - corner
+     - earliest sink (ps)
+     - mean (ps)
+     - latest sink (ps)
+   * - ``core_clk``
+     - SS
+     - 264.9
+     - 317.3
+     - 337.0
+   * - ``core_clk``
+     - FF
+     - 182.7
+     - 220.7
+     - 240.7
+   * - ``hclk``
+     - SS
+     - 91.9
+     - 93.4
+     - 94.7
+   * - ``hclk``
+     - FF
+     - 57.2
+     - 58.8
+     - 60.1
+
+The figures are the late arrival of the rising edge at every register and SRAM clock pin of route_15, from ``make timing-record``. The earliest ``core_clk`` sinks are the SRAMs, which are clocked about 37 ps ahead of the registers on purpose (``doc/plan.rst``). The insertion target of 350 ps is the same for all four clusters, so the SoC can balance the four with equal spine branches. The port budgets count from the mean, so the SoC should balance its own launch and capture registers for the stream interfaces to the mean arrival of the block it talks to.
+
+``core_rst_n`` is asynchronous at the pin, and ``hresetn`` follows the AHB rule: it is released on an ``hclk`` edge and is timed as an AHB input. Each reset acts on its own domain only, and each must be held for four cycles of its own clock with that clock running. The sequences that the SoC must keep are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - event
+     - what the SoC must do and what it sees
+   * - power-up
+     - start both clocks, and hold ``core_rst_n`` low for four ``core_clk`` cycles and ``hresetn`` low for four ``hclk`` cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are undefined until ``core_clk`` has made two edges with ``core_rst_n`` low, so the front end and the channel decoder must stay in reset until then. Holding them in reset as long as the cluster meets this.
+   * - ``core_rst_n`` alone
+     - the stream handshakes close right after the second ``core_clk`` edge with the pin low and change only on rising ``core_clk`` edges. The host side keeps running, and accesses that need the core get ERROR until at most three ``hclk`` edges after the pin rises.
+   * - ``hresetn`` alone
+     - the AHB slave answers OKAY with ``hreadyout`` high and abandons any access in flight. The core keeps running and the streams keep moving.
+
+``doc/interface.rst`` (Resets) gives the cycle-level outcome of each.
 
 Timing budgets
 --------------
 
-The port budgets of the specification are met inside the block, counted from the mean clock arrival at the block's registers:
+The block was closed to the port budgets of the specification, counted from the mean clock arrival at the block's registers. The minimum delay of every port is 0 ps, so the block carries the hold margin of its inputs itself.
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +134,14 @@ The port budgets of the specification are met inside the block, counted from the
      - half of the 3.333 ns ``hclk`` cycle
    * - scan
      - half the shift period
-     -
+     - 5 ns of the 10 ns shift cycle
 
 Every port is registered right at its edge, so the numbers above are register to pin with the block's own clock tree.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. It is fed from an M8 and M9 mesh, and M8 and M9 carry no signals. The static drop limit of 3% per rail is taken inside the block from its M9 feed points down to the rails, so the SoC grid above those points needs its own budget. The drop is computed with 3 mW per 256x128 macro and 1.5 mW per 256x64 macro added to the workload's power.
-
-Routing over the block
-----------------------
-
-A quarter of the M6 and M7 tracks, in bands of 64 tracks in every 256 counted from the core origin, is kept free of every kind of metal inside the block, for the SoC's own nets crossing the cluster. The LEF abstract shows these bands open on M6 and M7. Everything else on M1 to M7 is taken by the block.
+The block has one supply pair, VDD and VSS, at 0.7 V. The SoC connects to the block's M9 straps, which are its VDD and VSS pins. The mesh is M8 and M9 straps of 1.6 um at a 20 um pitch, VDD and VSS 1.6 um apart, and M8 and M9 carry no signals. The static drop limit of 3% per rail is taken inside the block from its M9 straps down to the rails, so the SoC grid above the straps needs its own budget. Sign-off computes the drop with 3 mW per 256x128 macro and 1.5 mW per 256x64 macro added to the workload's power, and feeds the grid at its M9 straps. The result is in the sign-off record named below.
 
 Test
 ----
@@ -84,4 +151,4 @@ The block has 16 scan chains: 15 on ``core_clk`` and one on ``hclk`` (``scan_in[
 Hand-off views
 --------------
 
-The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. The views are built from the signed-off layout of run ``route_12`` (``runs/signoff_04.rst``).
+The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models of both modes at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. The models are pessimistic by up to 17.6 ps on the AHB inputs against flat timing in OpenSTA, and agree within 2 ps elsewhere (``doc/handoff.rst``). The SoC must apply the block's 5% derates to the model cell and set its own bound on ``core_rst_n``, which the models leave out, and must supply the SRAM layouts. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. The views are built from the signed-off layout of run ``route_15``.

@@ -6,7 +6,8 @@ import re
 import sys
 
 MULTIPLIER = re.compile(r"u_mac_lane\.(partial|product)")
-LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])?\s*(\S+)\s+\((\S+)\)\s*$")
+# A point of the path: any columns of numbers (fanout, cap, slew), then delay and time
+LINE = re.compile(r"^\s*((?:-?\d+(?:\.\d+)?\s+)*)(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])?\s*(\S+)\s+\((\S+)\)\s*$")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", re.M)
 PESSIMISM = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock reconvergence pessimism", re.M)
 
@@ -33,7 +34,7 @@ def clocked_by(description):
     return match.group(1) if match else ""
 
 
-def parse_path(block):
+def parse_path(block, scale):
     start, start_text = field(block, "Startpoint")
     end, end_text = field(block, "Endpoint")
     slack = SLACK.search(block)
@@ -48,8 +49,8 @@ def parse_path(block):
     for line in arrival_part.splitlines():
         match = LINE.match(line)
         if match:
-            increment, time, _, pin, cell = match.groups()
-            points.append((float(increment), float(time), pin, cell))
+            _, increment, time, _, pin, cell = match.groups()
+            points.append((float(increment) * scale, float(time) * scale, pin, cell))
     data_start = None
     for index, (_, _, pin, cell) in enumerate(points):
         if pin.rsplit("/", 1)[0] == start or (cell == "in" and pin == start):
@@ -62,15 +63,19 @@ def parse_path(block):
     port_budget = 0.0
     if start_cell == "in":
         external = re.search(r"(?m)^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]?\s*input external delay", arrival_part)
-        port_budget = float(external.group(1)) if external else 0.0
+        port_budget = float(external.group(1)) * scale if external else 0.0
 
-    parts = {"launch": 0.0, "logic": 0.0, "wire": 0.0}
-    for position, (increment, _, pin, cell) in enumerate(points[data_start + 1:]):
-        instance = pin.rsplit("/", 1)[0]
-        driver_output = position == 0 or points[data_start + position][2].rsplit("/", 1)[0] != instance
+    # Without input pins in the report, each cell's delay holds the wire before it.
+    data = points[data_start + 1:]
+    instances = [pin.rsplit("/", 1)[0] for _, _, pin, _ in data]
+    has_inputs = any(a == b for a, b in zip(instances, instances[1:]))
+    parts = {"launch": 0.0, "logic": 0.0, "wire": 0.0 if has_inputs else None}
+    for position, (increment, _, pin, cell) in enumerate(data):
+        instance = instances[position]
+        follows_other = position == 0 or points[data_start + position][2].rsplit("/", 1)[0] != instance
         if position == 0 and start_cell != "in":
             parts["launch"] += increment
-        elif driver_output:
+        elif follows_other and has_inputs:
             parts["wire"] += increment
         else:
             parts["logic"] += increment
@@ -82,21 +87,22 @@ def parse_path(block):
     for line in required_part.splitlines():
         edge = re.match(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock (\S+) \((rise|fall) edge\)", line)
         if edge and capture_clock is None:
-            period = float(edge.group(2))
+            period = float(edge.group(2)) * scale
         match = LINE.match(line)
-        if match and match.group(4).rsplit("/", 1)[0] == end and capture_clock is None:
-            capture_clock = float(match.group(2)) - period
+        if match and match.group(5).rsplit("/", 1)[0] == end and capture_clock is None:
+            capture_clock = float(match.group(3)) * scale - period
         external = re.match(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]?\s*output external delay", line)
         if external:
-            output_budget = abs(float(external.group(1)))
-    if capture_clock is None and not output_budget and "output port" not in end_text:
+            output_budget = abs(float(external.group(1))) * scale
+    if capture_clock is None and not output_budget and "output port" not in end_text and "max_delay" not in required_part \
+            and "min_delay" not in required_part:
         raise ReportError(f"path to {end}: no capture clock pin in the report")
 
     launch_name, capture_name = clocked_by(start_text), clocked_by(end_text)
     pessimism = PESSIMISM.search(required_part)
     skew = (capture_clock - launch_clock) if capture_clock is not None and start_cell != "in" else 0.0
     if pessimism and start_cell != "in":
-        skew += float(pessimism.group(1))
+        skew += float(pessimism.group(1)) * scale
     if launch_name and capture_name and launch_name != capture_name:
         dominant = "crossing"
     else:
@@ -104,7 +110,7 @@ def parse_path(block):
             "SRAM clock-to-output": parts["launch"] if start_cell.startswith("fakeram") else 0.0,
             "register clock-to-output": parts["launch"] if not start_cell.startswith("fakeram") else 0.0,
             "multiplier" if MULTIPLIER.search(start + end) else "logic": parts["logic"],
-            "wire": parts["wire"],
+            "wire": parts["wire"] or 0.0,
             "port budget": port_budget + output_budget,
         }
         dominant = max(share, key=share.get)
@@ -112,7 +118,7 @@ def parse_path(block):
     if end_pin.endswith("/SI"):
         dominant = "scan shift hop, " + dominant
     return {
-        "start": start, "end": end_pin, "slack": float(slack.group(1)), "launch": parts["launch"],
+        "start": start, "end": end_pin, "slack": float(slack.group(1)) * scale, "launch": parts["launch"],
         "logic": parts["logic"], "wire": parts["wire"], "skew": skew, "budget": port_budget + output_budget,
         "dominant": dominant, "start_cell": start_cell,
     }
@@ -123,6 +129,7 @@ def main():
     parser.add_argument("report", help="report_checks output with input pins, full clock expanded")
     parser.add_argument("--count", type=int, default=5)
     parser.add_argument("--title", default="")
+    parser.add_argument("--unit", choices=["ps", "ns"], default="ps", help="time unit of the report")
     arguments = parser.parse_args()
     try:
         with open(arguments.report) as handle:
@@ -130,7 +137,9 @@ def main():
         blocks = split_paths(text)
         if len(blocks) < arguments.count:
             raise ReportError(f"{len(blocks)} paths in {arguments.report}, {arguments.count} wanted")
-        paths = [parse_path(block) for block in blocks[:arguments.count]]
+        scale = 1000.0 if arguments.unit == "ns" else 1.0
+        paths = sorted((parse_path(block, scale) for block in blocks), key=lambda path: path["slack"])
+        paths = paths[:arguments.count]
     except (OSError, ReportError) as error:
         print(f"path record: {error}", file=sys.stderr)
         return 1
@@ -138,7 +147,8 @@ def main():
         print(arguments.title)
     print(f"{'slack':>7} {'launch':>7} {'logic':>7} {'wire':>7} {'skew':>7} {'budget':>7}  dominant / start -> end")
     for path in paths:
-        print(f"{path['slack']:7.1f} {path['launch']:7.1f} {path['logic']:7.1f} {path['wire']:7.1f} "
+        wire = f"{path['wire']:7.1f}" if path["wire"] is not None else f"{'-':>7}"
+        print(f"{path['slack']:7.1f} {path['launch']:7.1f} {path['logic']:7.1f} {wire} "
               f"{path['skew']:7.1f} {path['budget']:7.1f}  {path['dominant']} / {path['start']} -> {path['end']}")
     return 0
 
