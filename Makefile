@@ -155,11 +155,6 @@ image: place
 	    --log $(LOGS)/image.log -- env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_place.def \
 	    IMAGE_FILE=$(FLOW_DIR)/place.png openroad -exit -no_init flow/image.tcl
 
-# The README's picture, committed with this target as its generator
-readme-image: fill
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=doc/images/routed.png \
-	    IMAGE_RESOLUTION=0.5 openroad -exit -no_init flow/image.tcl > $(LOGS)/readme_image.log 2>&1
-
 # The README's floorplan picture: macros, cell density and the core_clk tree above the leaf.
 # It has no flow prerequisite, so that it can be drawn from any stage's DEF without a rebuild.
 PICTURE_DEF ?= $(FLOW_DIR)/final.def

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command covers timing, layout and the testbench for Rawang-DSP. Four properties of this block are left for us to check: all scan chains shift, no control output is unknown after reset, the layout keeps the three manufacturability rules, and the ``core_clk`` tree meets its insertion and skew targets. Each one has a short script in ``scripts/`` and a make target, and each was seen to fail on a bad input kept in ``tests/cases/checks/``. A check also fails when it cannot run, for example on a missing file, a line it cannot parse or a simulation that stops before its last report.
+The sign-off command covers timing, layout and the testbench for Rawang-DSP. Four properties of this block are left for us to check: all scan chains shift, no control output is unknown after reset, the layout keeps the three manufacturability rules, and the ``core_clk`` tree meets its insertion and skew targets. The hand-off views have checks of their own (``doc/handoff.rst``). Each one has a short script in ``scripts/`` and a make target, and each was seen to fail on a bad input kept in ``tests/cases/checks/``. A check also fails when it cannot run, for example on a missing file, a line it cannot parse or a simulation that stops before its last report.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ The clock tree check is meant for the database of the tree stage, and it fails o
 Results on the routed design
 ----------------------------
 
-These are the checks as ``make signoff`` runs them after the sign-off command, on run ``route_12`` (the flow of commit da626b8).
+These are the checks as ``make signoff`` runs them after the sign-off command, on run ``route_15`` (the flow of commit 367a8f4).
 
 .. list-table::
    :header-rows: 1
@@ -143,16 +143,24 @@ These are the checks as ``make signoff`` runs them after the sign-off command, o
      - ``final.v``
      - 16 chains of 337 to 593 flops, 9,228 flops, 2,324 bits compared, none wrong
      - PASS
+   * - reset
+     - RTL
+     - 0 of 5 checked outputs unknown, 257 samples
+     - PASS
    * - rules
      - ``final.odb``
-     - padding 0 exceptions over 22,281 cells, bands 0 exceptions over 52,451 routed signal nets and the supply, clock 0 exceptions over 390 upper ``core_clk`` nets
+     - padding 0 exceptions over 22,281 cells, bands 0 exceptions over 48,645 routed signal nets and the supply, clock 0 exceptions over 379 upper ``core_clk`` nets
      - PASS
    * - clock tree
      - ``final.odb`` with ``final.spef``
-     - insertion 337.6 ps, skew 71.5 ps over 8,909 sinks, SLVT 9.3%
+     - insertion 337.0 ps, skew 72.0 ps over 8,909 sinks with the SRAM pins, SLVT 9.8%
+     - PASS
+   * - floorplan
+     - ``2_scan.def``, ``4_stitch.def``
+     - die 283.50 x 226.80 um (1.2500), core 280.80 x 224.64 um, 48.0% at the floorplan, 18 macros, 16 chains
      - PASS
 
-Until commit da626b8 the scan trace stopped at the first net of every chain of a routed netlist, because there the port buffer drives ``scan_out`` directly instead of through an assignment. The check had therefore only run on the stitched netlist before.
+The scan chains of ``final.v`` are those that the flow regrouped by clock leaf after the tree (``flow/scan_order.tcl``), and the scan shift check traces them in the netlist, so it does not depend on the stitching report.
 
 Seen to fail
 ------------
@@ -173,5 +181,24 @@ Seen to fail
      - Fails as asked for but not judged, since no upper ``core_clk`` net is routed.
    * - ``clock_bad.def``
      - A root buffer feeding four flops and a chain of 16 SLVT buffers to a fifth. Skew 248.1 ps and SLVT 72.7% fail, with an insertion of 274.0 ps (run of commit da626b8).
+
+The checks added for release 1.0 are seen to fail as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bad input
+     - what the check reported
+   * - ``old_outline.sed`` on ``2_scan.def`` (``check-floorplan-bad-outline``)
+     - The die of 282.96 by 226.80 um from before the 1.25:1 outline. The floorplan check fails on ``die aspect ratio 1.2476``.
+   * - ``paths_bad.txt`` (``check-path-record-bad``)
+     - A timing report cut off before its slack line. The path summary of the run records stops with ``no slack for the path``.
+   * - the chain-end walk of route_14
+     - The scan reorder compares the driver of every logic input before and after. With the walk that route_14 used, it stops the flow on the three inverters that the walk moved (``runs/route_15.rst``).
+   * - ``timing_model_bad.py`` (``check-timing-model-bad``)
+     - The functional SS model with one hold arc 10 ps easier. The model check fails on exactly that arc, rise and fall (``doc/handoff.rst``).
+   * - ``gds_bad.py`` (``check-handoff-gds-bad``)
+     - The hand-off GDS with a label moved off its pin, a pin on the wrong metal and an SRAM reference deleted. The GDS check reports exactly these three faults.
 
 The reset patch applies to the current ``stream_out.sv``. It has to be renewed when that part of the file changes, and the target then fails on the patch, not on the check.

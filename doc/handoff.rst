@@ -168,7 +168,51 @@ The kit has no layout for the SRAMs, so the GDS holds ``fakeram_256x128`` (16.72
 
 An SRAM with a different LEF needs the block placed and routed again, since swapping cells in the GDS can't move the block's wires. Inside the SRAM footprints our checks see only empty cells, so the connections at the SRAM pins are checked in layout only by a DRC and LVS with the SRAM layouts in place.
 
-What was not checked
---------------------
+Results and what was not checked
+--------------------------------
 
-The views of run ``route_12`` come from the layout that ``signoff_04`` passed, and the abstract check passes on them. The timing-model sessions drop ``set_driving_cell`` and so see input transitions that no driver gives. Their own worst hold slack (-2.9 ps at FF, -0.4 ps at SS, on input ports) is therefore not a sign-off figure. The session of the ``func`` constraints, which keeps the drivers, saw +26.8 ps setup and +5.5 ps hold, and sign-off saw +33.6 and +7.1. The views themselves are checked only as far as the abstract check goes. In particular, the timing models are not compared with flat timing of the netlist and SPEF, which the sign-off does not judge either. The GDS is not compared with the abstract (top cell name, outline or pin shapes). The SRAM macros have no layout in the kit, so they are empty cells in the GDS and the SoC must supply their layout. No timing model is written for the ``shift`` mode.
+On the views of ``route_15`` every check of ``make handoff`` passes, and each bad input fails as it must. The abstract check passes. The GDS check compares 390 pins (388 signal and 2 supply) with 390 labels and finds the 18 SRAM placements of the DEF as 18 references. The four timing models compare with flat timing as follows (model less flat, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - arc class
+     - ``func`` SS
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` FF
+   * - arcs compared
+     - 1,544
+     - 1,544
+     - 1,540
+     - 1,540
+   * - most optimistic arc (``scan_in[4]`` hold to ``core_clk``)
+     - +0.28
+     - +0.11
+     - +0.28
+     - +0.11
+   * - input setup and hold to ``core_clk``, most pessimistic
+     - -1.00
+     - -0.47
+     - -1.00
+     - -0.47
+   * - input setup and hold to ``hclk``, most pessimistic
+     - -17.59
+     - -11.07
+     - -17.59
+     - -11.07
+   * - clock to output, most pessimistic
+     - -1.19
+     - -0.58
+     - -1.19
+     - -0.58
+   * - insertion, largest either way
+     - 0.09
+     - 0.07
+     - 0.06
+     - 0.07
+
+The release run of ``make handoff`` is recorded in ``runs/release_1.0.rst``.
+
+The timing-model sessions drop ``set_driving_cell`` and so see input transitions that no driver gives, so their own worst slacks in ``build/handoff/logs/`` are not sign-off figures. The models are compared with flat timing at one operating point only, undriven inputs and the 5 fF output load of the SDC, and other points of their tables are not compared. The difference of the two timers on the AHB input nets is bounded but not explained. The SDC views are not checked on their own. The GDS check reads the top cell only, so the cell layouts, the routing and the SRAM contents are not looked at, and pin shapes without a label, the net names on pin shapes and clashes of cell names with the SoC's own cells are not checked.

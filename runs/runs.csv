@@ -21,3 +21,8 @@ signoff_02,signoff,41.5,0.0,8.7,0,1,7630.3,48490,whole sign-off of route_10 with
 route_12,gds,26.8,0.0,7.3,0,0,7682.8,48680,stream ports gated by the synchronized core reset (RTL for review case R20); flow of route_11 rebuilt from synthesis (runs/route_12.rst)
 signoff_03,signoff,33.6,0.0,7.1,0,0,7682.8,48680,whole sign-off of route_12 with --record: FAIL only on the record's own pending row (runs/signoff_03.rst)
 signoff_04,signoff,33.6,0.0,7.1,0,0,7682.8,48680,whole sign-off of route_12: SIGNOFF PASS, 29 checks passed (runs/signoff_04.rst)
+route_13,gds,13.2,0.0,5.5,0,0,7506.9,47286,die 283.50 x 226.80 um (1.25:1) with the core unchanged; baseline for the hold buffers: 3420 (runs/route_15.rst)
+route_14,gds,44.9,0.0,5.9,0,0,7379.0,44980,SRAMs clocked from their taps and scan chains grouped by clock leaf: 906 hold buffers; logic broken at three chain ends (runs/route_15.rst)
+signoff_05,signoff,,,,,,,,whole sign-off of route_14 with --record: stopped after equiv (13 registers differ) and gatesim failed (runs/route_15.rst)
+route_15,gds,51.1,0.0,6.1,0,0,7384.2,44874,chain ends kept off cells that drive logic; reorder checks every logic input's driver (runs/route_15.rst)
+signoff_06,signoff,70.6,0.0,7.9,0,0,7384.2,44874,whole sign-off of route_15 with --record: SIGNOFF PASS, 28 checks passed (runs/signoff_06.rst)

@@ -1,15 +1,15 @@
 name,figure,value
 rawang_dsp,bench_simd_ops_per_cycle,0.9697
-rawang_dsp,cell_area_um2,7682.8
+rawang_dsp,cell_area_um2,7384.16
 rawang_dsp,core_area_um2,63078.9
-rawang_dsp,die_area_um2,64175.3
+rawang_dsp,die_area_um2,64297.8
 rawang_dsp,excepted_endpoints,726
 rawang_dsp,exceptions,9
-rawang_dsp,hold_slack_ns,0.007108
+rawang_dsp,hold_slack_ns,0.007949
 rawang_dsp,max_delays_ns,1.111
 rawang_dsp,period_ns,1.111
-rawang_dsp,power_mw,110.453
-rawang_dsp,setup_slack_ns,0.033649
+rawang_dsp,power_mw,110.463
+rawang_dsp,setup_slack_ns,0.070605
 rawang_dsp,synth_cells,36871
 rawang_dsp,timed_endpoints,42342
-rawang_dsp,wire_length_um,1.16158e+06
+rawang_dsp,wire_length_um,1.13669e+06
