@@ -26,3 +26,4 @@ route_14,gds,44.9,0.0,5.9,0,0,7379.0,44980,SRAMs clocked from their taps and sca
 signoff_05,signoff,,,,,,,,whole sign-off of route_14 with --record: stopped after equiv (13 registers differ) and gatesim failed (runs/route_15.rst)
 route_15,gds,51.1,0.0,6.1,0,0,7384.2,44874,chain ends kept off cells that drive logic; reorder checks every logic input's driver (runs/route_15.rst)
 signoff_06,signoff,70.6,0.0,7.9,0,0,7384.2,44874,whole sign-off of route_15 with --record: SIGNOFF PASS, 28 checks passed (runs/signoff_06.rst)
+release_1.0,signoff,70.6,0.0,7.9,0,0,7384.2,44874,make signoff and make handoff from a clean checkout of aa30555: route_15 rebuilt exactly, SIGNOFF PASS with record 16 of 16, all project and hand-off checks pass (runs/release_1.0.rst)

@@ -6,7 +6,7 @@ Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio bas
 
 The picture, made by `make readme-picture` from the routed layout of run `route_15`, shows the 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, and the `core_clk` tree above the leaf buffers: the hand-built trunk from the southwest pin along the middle band to eight taps, and the trees below them. Signal routing is left out.
 
-**Status: release 1.0, signed off.** The layout is `route_15`, which the committed flow builds from commit 367a8f4 onwards. The whole sign-off `signoff_06` passed on it (`SIGNOFF PASS rawang_dsp: 28 passed`, `runs/signoff_06.rst`), and the release run from a clean checkout of the release commit is recorded in `runs/release_1.0.rst`. The pending list is empty. The RTL was frozen at commit bae7831 and changed once since, at commit 6d14279, for design review R20 (`doc/plan.rst`). The project's own checks (scan shift through all 16 chains of `final.v`, four-state reset, the manufacturability rules, the clock tree with the SRAM pins, the floorplan and the SLVT share) pass on the same layout (`doc/checks.rst`), and `make handoff` writes the hand-off views from it and checks them (`doc/handoff.rst`). `doc/release_1.0.rst` lists what is delivered and what is open.
+**Status: release 1.0, signed off.** The layout is `route_15`, which the committed flow builds from commit 367a8f4 onwards. The whole sign-off `signoff_06` passed on it (`SIGNOFF PASS rawang_dsp: 28 passed`, `runs/signoff_06.rst`), and `make signoff` and `make handoff`, run once from a clean checkout of the release commit aa30555, rebuilt the same layout and gave `SIGNOFF PASS rawang_dsp: 28 passed` with the same figures and every project and hand-off check passing (`runs/release_1.0.rst`). The pending list is empty. The RTL was frozen at commit bae7831 and changed once since, at commit 6d14279, for design review R20 (`doc/plan.rst`). The project's own checks (scan shift through all 16 chains of `final.v`, four-state reset, the manufacturability rules, the clock tree with the SRAM pins, the floorplan and the SLVT share) pass on the same layout (`doc/checks.rst`), and `make handoff` writes the hand-off views from it and checks them (`doc/handoff.rst`). `doc/release_1.0.rst` lists what is delivered and what is open.
 
 ## Targets
 
