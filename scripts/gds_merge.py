@@ -53,7 +53,11 @@ def main():
         if cell is not None:
             cell.clear()
 
-    layout.write(args.out)
+    # The library and cell records carry no write time, so a rebuild gives the same bytes.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds_merge: {args.out}, {len(masters)} masters, {len(replaced & masters)} from the cell layouts, "
           f"{len(masters - replaced)} left empty")
 
