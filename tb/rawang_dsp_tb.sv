@@ -136,6 +136,9 @@ module rawang_dsp_tb;
   int      edges_since_fall = 0;
   int      edges_since_rise = 0;
   bit      stream_ports_defined = 0;
+  bit      input_moved = 0;
+  bit      ready_at_fall = 0;
+  int      ready_falls = 0;
 
   // A pin change in the time step of a rising edge is caught from both sides, since the two processes
   // may run in either order within it.
@@ -145,6 +148,7 @@ module rawang_dsp_tb;
     reset_pin_time = $realtime;
     if (core_rst_n === 1'b0) begin
       edges_since_fall = 0;
+      ready_at_fall = stream_ports_defined && s_axis_tready === 1'b1 && !input_moved;
     end
     else if (core_rst_n === 1'b1) begin
       if (edges_since_fall < 4)
@@ -167,7 +171,7 @@ module rawang_dsp_tb;
         stream_ports_defined = 1;
     end
     else begin
-      if (edges_since_rise < 3)
+      if (edges_since_rise < 4)
         edges_since_rise++;
       when = $sformatf("on core_clk edge %0d after core_rst_n rose", edges_since_rise);
       quiet = edges_since_rise <= 2;
@@ -177,6 +181,10 @@ module rawang_dsp_tb;
       bench_fail($sformatf("s_axis handshake %s, expected none from the third edge after the fall to the second after the rise", when));
     if (quiet && m_axis_tvalid && m_axis_tready)
       bench_fail($sformatf("m_axis handshake %s, expected none from the third edge after the fall to the second after the rise", when));
+
+    input_moved = s_axis_tvalid && s_axis_tready;
+    if (!core_rst_n && edges_since_fall == 1 && input_moved)
+      ready_at_fall = 0;
   end
 
   // Level in reset, checked once a cycle since the ports may only change on rising edges
@@ -185,6 +193,17 @@ module rawang_dsp_tb;
         && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
       bench_fail($sformatf("core in reset (core_rst_n %b, %0d edges since the fall, %0d since the rise): expected s_axis_tready 0 and m_axis_tvalid 0, seen %b and %b",
                            core_rst_n, edges_since_fall, edges_since_rise, s_axis_tready, m_axis_tvalid));
+
+    // A beat taken on the edge before the fall or on the first edge may fill the input buffers, and
+    // tready may then fall for that reason alone, so only a fall with the input idle is judged.
+    if (!core_rst_n && edges_since_fall == 1 && ready_at_fall) begin
+      ready_falls++;
+      if (s_axis_tready !== 1'b1)
+        bench_fail("s_axis_tready fell on the first core_clk edge after core_rst_n fell with no beat taken, expected it high until the second edge");
+    end
+
+    if (core_rst_n && edges_since_rise == 3 && s_axis_tready !== 1'b1)
+      bench_fail($sformatf("s_axis_tready %b after the third core_clk edge after core_rst_n rose, expected 1", s_axis_tready));
   end
 
   // Armed at the second edge with the pin low, because the outputs are undefined before it and the
@@ -1070,6 +1089,9 @@ module rawang_dsp_tb;
       host_check(row_1000 + 4 * quarter, 32'h5C00_0000 + quarter);
     for (int quarter = 0; quarter < 4; quarter++)
       host_check(word_200 + 4 * quarter, 32'h2000_0000 + quarter);
+    if (ready_falls == 0)
+      bench_fail("reset_pulse: no core reset fell with s_axis_tready high and the input idle");
+    $display("%t s_axis_tready held through the first edge at %0d core resets", $realtime, ready_falls);
 
     // Streams after the pulses
     start_streams();
