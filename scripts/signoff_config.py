@@ -7,14 +7,28 @@ import sys
 import tomllib
 
 
+def load(path):
+    with open(path, "rb") as source:
+        config = tomllib.load(source)
+    includes = config.pop("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        for key, value in load(name).items():
+            if isinstance(value, list):
+                config[key] = config.get(key, []) + value
+            elif isinstance(value, dict):
+                config[key] = {**value, **config.get(key, {})}
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config")
     parser.add_argument("what", help="files.KEY, or sdc.MODE for a mode's constraint files")
     args = parser.parse_args()
 
-    with open(args.config, "rb") as source:
-        config = tomllib.load(source)
+    config = load(args.config)
     variables = {name: str(value) for name, value in config.get("vars", {}).items()}
 
     kind, _, key = args.what.partition(".")
