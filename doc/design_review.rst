@@ -143,3 +143,93 @@ A second review of the plan, again from the plan and the requirements alone, fou
      - The load lands at t+3 and the write-back replaces its word at t+6, so VWR 0 holds R with word 2 replaced. A word's own write-back never holds its load. Both are stated under VWR interlocks.
      - bench run ``hazards`` (``load_and_write_back_one_word``, the VWR stored and read back)
 
+
+Release 1.1 review
+------------------
+
+The saturation flags of release 1.1 were reviewed from the requirements, the specification change and the ECO plan (``eco_1.1.rst``) before the RTL patch, by working cases through them against the release 1.0 RTL and the routed ``route_15`` netlist. Items E1 to E8 are the findings, and H1 to H6 the cases that already held. E9 was found later by the testbench, while its reset checks were tightened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 27 27
+
+   * - id
+     - outcome
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - fixed (specification)
+     - A word with ``wb``, ``sat``, ``round`` and ``n`` = 1 writes back ``v`` = -65,537. ``v >> 1`` is -32,769 and rounds to -32,768, which is in range, so the first wording left bit ``i`` clear. The result register's clamp is decided before rounding and selects 0x8000, and the flag is loaded from that decision, so the hardware sets the bit.
+     - The specification defines the bit by the clamp decision, with this value as its example. The model follows it. No gate changes, and the value written is the same either way.
+     - model test ``test_clamp_flag_follows_the_clamp_decision`` (fails on the earlier model), case ``saturation``
+   * - E2
+     - fixed (plan)
+     - About half of the filler sites beside cells serve as padding. A new gate put into any filler gap could abut a flop with five signal pins and break the padding rule, and the plan ran none of the project's own checks on the ECO database.
+     - The ECO legalizes with the flow's padding, and ``make signoff`` runs the rule, scan, reset and clock checks on the ECO's final database.
+     - ``check-rules-routed`` on the ECO database, run ``eco_01``
+   * - E3
+     - fixed (plan)
+     - Putting each new flop after its nearest scan flop puts all 32 on 11 chains, since the lanes and the register block lie on chains 1 to 12. One chain then reaches 596 flops while chain 14 stays at 593, against a spread of at most 2.
+     - Each flop goes after the nearest flop of a chain that is still below the longest allowed length, shortest hop first. The chains end at 595 flops, and 593 on the one without a new flop.
+     - chain lengths in the ECO log, scan shift check on the ECO netlist
+   * - E4
+     - fixed (plan)
+     - ``SAT_FLAGS`` and the revision byte change ``rsp_rdata[15:0]``, whose fan-in cones in ``route_15`` hold about a thousand cells. If synthesis rebuilds the read multiplexer, few of its nets match, so the estimate of 60 to 120 gates is too small, and bounds set after the run bound nothing.
+     - A trial of the cone transfer ran before the layout stages. It copies 398 cells and sweeps 268, and the bounds of the frozen goals were set from the patch's synthesized size and that trial, before the run.
+     - ``[frozen]`` goals of the ECO configuration, run ``eco_01``
+   * - E5
+     - fixed (specification)
+     - A START written while a program halts is taken one cycle after the HALT word issues and clears the flags, while the HALT word and the five words before it still set theirs in the next six cycles. Those flags show in the new run.
+     - The specification says that words issued before a START can set flags for six more cycles, and that START must follow DRAINED to keep runs apart.
+     - case ``saturation`` (START after DRAINED)
+   * - E6
+     - fixed (specification)
+     - With 4 lanes and ``half`` = 1, datapath lane 1 writes word lane 5 and sets bit 1, while a reader could expect bit 5, which reads 0.
+     - The specification names the datapath lane and gives its word lane.
+     - case ``saturation_l4``, model test ``test_four_lane_flags_follow_operation_lanes``
+   * - E7
+     - fixed (specification)
+     - "Accepted at any time with OKAY" contradicts the ERROR that a host access gets while the core is in reset.
+     - The wording is now "whether the sequencer runs or not".
+     - bench run ``reset_core``
+   * - E8
+     - fixed (specification)
+     - The specification gives no latency from the AHB ports to the core cycle that takes an access, so a bench on the ports can't tell whether a read or a clear fell before, with or after an event.
+     - The specification says so, and points software to DRAINED. The bench calibrates the latency for its own clocks and checks the same-cycle rule by sweeping the delay of the access.
+     - bench run ``sat_flags``
+   * - E9
+     - fixed (specification)
+     - The Resets table said that the stream ports are ready from the second ``core_clk`` edge after ``core_rst_n`` rises. The release 1.0 RTL raises ``s_axis_tready`` right after the third, because its ready register leaves reset on the second. A bench check at the second edge failed every reset run on the signed-off RTL.
+     - The specification now gives the third edge, which is what the signed-off design does. The RTL is not changed.
+     - bench runs ``reset_core``, ``reset_pulse`` and ``powerup`` (a design that raises ``tready`` one edge later fails them)
+   * - H1
+     - already handled
+     - A write of 1 or a taken START in the cycle of either kind of event.
+     - ``(flags & ~clear) | events`` keeps the bit set.
+     - bench run ``sat_flags``
+   * - H2
+     - already handled
+     - First read cycles against the pipeline: op_valid in ``t+1``, M1 to AC in ``t+2`` to ``t+4``, the accumulator flag set at the end of ``t+5`` and the write-back flag at the end of ``t+6``, the drain counter at 6 in ``t+7``.
+     - As specified.
+     - bench run ``sat_flags``
+   * - H3
+     - already handled
+     - A sum exactly on either 40-bit limit, MUL and NOP with ``wb`` and ``sat``.
+     - No accumulator flag in these cases. MUL and NOP may set the write-back flag.
+     - model tests, case ``saturation``
+   * - H4
+     - already handled
+     - The overflow condition ends the accumulator adder, which has 90 ps in hand at SS at its worst bit, and synthesis splits it into two nets.
+     - The event flop sits in its lane and takes an OR of the two and the enable. The flag path from the lanes to the register block has a whole cycle.
+     - ECO sign-off, slack at SS
+   * - H5
+     - already handled
+     - A new scan hop into a clock-gated accumulator flop clocked 10 ps later, and the unknown state of the event flops after reset.
+     - Hold repair of the ECO mends the hop. Both event flops are reset, and the clamp event is masked by ``res_valid``.
+     - ECO sign-off hold at FF, four-state reset check of the patched RTL
+   * - H6
+     - already handled
+     - A core reset in mid-run, a read in the first cycle after it, and ``hresetn`` alone.
+     - The flags are core registers with a reset and have no ``hclk`` state.
+     - bench run ``sat_flags``

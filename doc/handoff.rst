@@ -123,7 +123,7 @@ Bounds
 
 An arc may be optimistic by at most 2 ps, and an insertion may differ by at most 2 ps either way. The model's own construction leaves about 1.3 ps. The constraints leave the inputs undriven, so every data and clock pin of the model sees a 0 ps transition, which is the first index of each setup and hold table, and those arcs are read exactly apart from the rounding of the written values to 0.01 ps. The clock-to-output tables are read at the SDC's 5 fF load, between two load indices (0.37 and 5.76 fF on ``scan_out[14]`` at SS), where the linear interpolation is off by 0.07 ps at most. The timer also adds the output pin's own capacitance (up to 0.88 fF) to the load, which reads the outputs up to 1.2 ps late. On the SoC's side an error in an arc moves the slack at that port by the same amount. Both clocks carry 8 ps of hold uncertainty, and we allow the model a quarter of it. A model that is optimistic by more would let a real miss at the top through.
 
-A pessimistic arc only costs the SoC margin, so it is bounded by what the SoC can give up: 1% of the period of its clock in the mode, that is 11.1 ps on ``core_clk`` and 33.3 ps on ``hclk`` in ``func``, and 100 ps on both in ``shift``. The bound is needed because the models are written by the router, whose timer and OpenSTA differ on the AHB input nets. On the path of ``hwdata[17]`` at SS the port buffer drives its net into an AO32, and OpenSTA gives that stage up to 17.6 ps more than the router does. The models therefore show those arcs up to 17.6 ps pessimistic against OpenSTA, while against the router's own flat timing of the same netlist and SPEF they agree within 1.2 ps on every arc. We have not found why only the AHB inputs show it. Some stream and scan inputs drive nets with as much wire capacitance and agree within 0.5 ps.
+A pessimistic arc only costs the SoC margin, so it is bounded by what the SoC can give up: 1% of the period of its clock in the mode, that is 11.1 ps on ``core_clk`` and 33.3 ps on ``hclk`` in ``func``, and 100 ps on both in ``shift``. The bound is needed because the models are written by the router, whose timer treats two inputs of a gate on one net as switching together, while OpenSTA times each input alone, as the library tables were measured. The AHB logic has many such gates. On the path of ``hwdata[17]`` at SS the port buffer drives ``net8542`` (15.95 fF of wire, 2.66 kohm) into both A2 and A3 of three AO32 cells. The two timers agree on the port (0 ps slew, 7.13 fF), on the slew at A2 (107.4 ps falling) and on the effective load of the AO32 (4.49 fF), and they read the same table. The router then takes 18.5 ps off the falling delay for hold and adds 12.7 ps to the rising delay for setup. With the 5% derates the models are therefore 17.6 ps pessimistic in hold and 13.4 ps in setup against OpenSTA, while against the router's own flat timing of the same netlist and SPEF they agree within 1.2 ps on every arc. The stream and scan inputs meet few such gates, and their arcs differ by 1 ps at most. With the router's tied-input allowance turned off, its flat timing of this path agrees with OpenSTA within 0.05 ps, and models written that way agree within 0.5 ps on every ``hclk`` arc at both corners. We keep the router's default because tied inputs really do switch together, and a falling pair turns on two parallel pull-up transistors of the AO32 at once. How much faster that is comes from the router's own estimate, since the ASAP7 libraries have no data for it.
 
 ``make check-timing-model-bad`` copies the functional SS model with the hold arc of ``s_axis_tdata[0]`` to ``core_clk`` made 10 ps easier in both its tables (``tests/cases/checks/timing_model_bad.py``) and runs the check on the copy. The target passes only if the check fails on both transitions of that arc and on nothing else. ``make handoff`` runs both targets after the models.
 
@@ -215,4 +215,4 @@ On the views of ``route_15`` every check of ``make handoff`` passes, and each ba
 
 The release run of ``make handoff`` is recorded in ``runs/release_1.0.rst``.
 
-The timing-model sessions drop ``set_driving_cell`` and so see input transitions that no driver gives, so their own worst slacks in ``build/handoff/logs/`` are not sign-off figures. The models are compared with flat timing at one operating point only, undriven inputs and the 5 fF output load of the SDC, and other points of their tables are not compared. The difference of the two timers on the AHB input nets is bounded but not explained. The SDC views are not checked on their own. The GDS check reads the top cell only, so the cell layouts, the routing and the SRAM contents are not looked at, and pin shapes without a label, the net names on pin shapes and clashes of cell names with the SoC's own cells are not checked.
+The timing-model sessions drop ``set_driving_cell`` and so see input transitions that no driver gives, so their own worst slacks in ``build/handoff/logs/`` are not sign-off figures. The models are compared with flat timing at one operating point only, undriven inputs and the 5 fF output load of the SDC, and other points of their tables are not compared. The router's allowance for tied inputs that switch together, which makes the AHB arcs pessimistic, is its own estimate and has not been compared with a circuit simulation. The SDC views are not checked on their own. The GDS check reads the top cell only, so the cell layouts, the routing and the SRAM contents are not looked at, and pin shapes without a label, the net names on pin shapes and clashes of cell names with the SoC's own cells are not checked.

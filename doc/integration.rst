@@ -151,4 +151,4 @@ The block has 16 scan chains: 15 on ``core_clk`` and one on ``hclk`` (``scan_in[
 Hand-off views
 --------------
 
-The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models of both modes at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. The models are pessimistic by up to 17.6 ps on the AHB inputs against flat timing in OpenSTA, and agree within 2 ps elsewhere (``doc/handoff.rst``). The SoC must apply the block's 5% derates to the model cell and set its own bound on ``core_rst_n``, which the models leave out, and must supply the SRAM layouts. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. The views are built from the signed-off layout of run ``route_15``.
+The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models of both modes at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. The models are pessimistic by up to 17.6 ps on the AHB inputs against flat timing in OpenSTA, because the router that writes them treats tied gate inputs as switching together, and they agree within 2 ps elsewhere (``doc/handoff.rst``). The SoC must apply the block's 5% derates to the model cell and set its own bound on ``core_rst_n``, which the models leave out, and must supply the SRAM layouts. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. From release 1.1 the views are built from the layout of the ECO on ``route_15`` (``doc/eco_1.1.rst``). Its LEF abstract and pin order are those of release 1.0, so the SoC's floorplan is unchanged, and the netlist, SPEF, timing models and GDS are new.

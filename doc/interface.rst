@@ -114,7 +114,7 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
      - ``ID``
      - RO
      - see text
-     - ``{8'h52, 8'h44, 8'h01, LANES[7:0]}``, 0x5244_0108 for 8 lanes
+     - ``{8'h52, 8'h44, REVISION, LANES[7:0]}``, 0x5244_0208 for 8 lanes; ``REVISION`` is 0x01 in release 1.0 and 0x02 in release 1.1
    * - 0x004
      - ``CTRL``
      - WO
@@ -230,6 +230,11 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
      - WO
      - 0
      - any write clears the seven counters
+   * - 0x0A0
+     - ``SAT_FLAGS``
+     - W1C
+     - 0
+     - [7:0] write-back clamped in lane ``i``, [15:8] accumulator saturated in lane ``i``; sticky (release 1.1)
    * - 0x0C0 + 4n
      - ``SREG[n]``
      - config
@@ -464,6 +469,19 @@ With ``wb`` set, the accumulator value after the word's own operation is written
 
 Worked example: ``v`` = 0x00_0001_8000 (98,304), ``n`` = 16, ``round`` = 1: (98,304 + 32,768) >> 16 = 2. With ``n`` = 17 and ``sat`` = 0 the value 0x7F_FFFF_FFFF gives 0xFFFF, and with ``sat`` = 1 it gives 0x7FFF.
 
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+From release 1.1, ``SAT_FLAGS`` records which lanes saturated, so that software can lower the front end's gain between blocks of samples. Bit ``i`` is set when lane ``i`` writes back a result that ``sat`` clamped. The clamp is decided on ``v >> n`` before the round bit is added: it applies when ``v >> n`` lies outside -32,768 to 32,767, or is 32,767 and the round bit is 1. For example, ``v`` = -65,537 with ``n`` = 1 and ``round`` gives -32,769 before rounding, so the bit is set although the value written, -32,768, is the same either way. Bit ``8+i`` is set when lane ``i``'s MAC or MSU saturates its accumulator, that is when the exact sum lies outside -2^39 to 2^39-1. A sum that lands exactly on a limit does not set it, and MUL and NOP never do. Lane ``i`` is the datapath lane, so with 4 lanes it writes word lane 4·``half`` + ``i``. Only bits ``i`` and ``8+i`` for ``i`` below ``LANES`` exist, so with 4 lanes bits 4 to 7 and 12 to 15 read as 0, as do bits 16 to 31.
+
+The bits are sticky. Each one is cleared by a core reset, by a START that the sequencer takes (while halted, as for the performance counters), and by a host write with a 1 in that bit. A write of 0 leaves a bit as it is. Writes are accepted whether the sequencer runs or not, with an OKAY response. A setting event and a clear of the same bit in the same cycle leave the bit set, so that no event is lost. A reset of ``hclk`` alone leaves the flags.
+
+START clears the flags on the same clock edge as the performance counters, the edge at which RUNNING rises. Words that issued before the START can still set flags for six more cycles, so the flags of one run are kept apart from the next only when START is written after DRAINED is seen.
+
+The flags follow the pipeline timing below. For a word that issues in cycle ``t``, the accumulator flag is set at the end of cycle ``t+5`` and the write-back flag at the end of cycle ``t+6``. A register read that reaches the core in cycle ``t+6`` is the first to see the accumulator flag, and one in ``t+7`` the first to see the write-back flag. A read in the same cycle as a setting event returns the bit as it was before the event. From the AHB ports the cycle in which an access reaches the core is known only to within the latency of the crossing, so software relies on DRAINED rather than on cycle counts. Both flags of every word are therefore set by the cycle in which STATUS.DRAINED can first rise after that word, so a read of ``SAT_FLAGS`` made after a read of STATUS that shows DRAINED sees every flag of the program.
+
+For example, to check one block of samples, software reads ``SAT_FLAGS`` once DRAINED is set, lowers the gain if any bit is 1, and writes the value it read back to ``SAT_FLAGS``. A lane that saturates again between the read and the write keeps its bit only if that bit was 0 in the value read, so software that must count every event should clear with START.
+
 Pipeline timing seen by software
 --------------------------------
 
@@ -494,6 +512,12 @@ A word issues in cycle ``t`` when it leaves the issue stage. Its accesses fall i
    * - write-back: VWR word written
      - t+6
      - readable by a word issued at t+6
+   * - accumulator saturation flag set
+     - t+5
+     - seen by a register read from t+6
+   * - write-back clamp flag set
+     - t+6
+     - seen by a register read from t+7
 
 So a row load is usable three cycles after it issues, within the required five, and the result of a write-back is usable six cycles after it issues. A word that needs earlier results is held at issue, as below, so that programs need no padding for correctness, only for speed.
 
@@ -570,7 +594,7 @@ Each reset acts on its own domain only.
    * - ``core_rst_n`` low
      - two ``core_clk`` edges after the pin falls the core is in reset, and ``s_axis_tready`` and ``m_axis_tvalid`` fall right after that second edge, so they change only on rising ``core_clk`` edges and no stream transfer completes while the core is in reset. A beat that moved on the first or second edge is dropped. In reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR from at most five ``hclk`` edges after the pin falls (the response ends by the seventh) until at most three ``hclk`` edges after it rises.
    * - ``core_rst_n`` high again
-     - the core leaves reset two ``core_clk`` edges after the pin rises, and the stream ports become ready from then on.
+     - the core leaves reset two ``core_clk`` edges after the pin rises, and ``s_axis_tready`` rises right after the third edge, once the input stage has left reset too.
    * - power-up
      - ``s_axis_tready`` and ``m_axis_tvalid`` are undefined until ``core_clk`` has made two edges with ``core_rst_n`` low. The neighbours must stay in reset until then.
    * - ``hresetn`` low

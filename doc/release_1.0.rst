@@ -60,7 +60,7 @@ Known gaps
 ----------
 
 - The ``core_clk`` spread with the SRAM clock pins is 72.0 ps against the plan's 60 ps target, on purpose. The SRAMs are clocked 37 ps early, which meets their 50 ps input hold without buffers (``runs/route_15.rst``).
-- The timing models are up to 17.6 ps pessimistic on the AHB inputs against flat timing in OpenSTA, because the router's timer and OpenSTA differ on those nets. The check bounds pessimism at 1% of the clock period, and the cause is not found.
+- The timing models are up to 17.6 ps pessimistic on the AHB inputs against flat timing in OpenSTA, because the router's timer and OpenSTA differ on those nets. The check bounds pessimism at 1% of the clock period. The cause was found after the release: the router's timer treats two inputs of a gate on one net as switching together, and OpenSTA does not (``doc/handoff.rst``).
 - The models leave out the ``set_max_delay`` bound of ``core_rst_n`` and the on-chip variation derates of their clock-to-output arcs. The SoC must set both.
 - The GDS holds the SRAMs as empty cells, and the SoC must supply their layouts (``doc/handoff.rst``, SRAM layouts). The connections at the SRAM pins are checked in layout only once those are in place.
 - Equivalence proves 30,062 of 30,222 points. The other 160, product bits of the lane multipliers, rest on 20,000 random cycles.

@@ -20,7 +20,7 @@ The sign-off command compared its figures with ``runs/signoff.csv`` and ended::
     PASS  record       16 of 16 items passed
     SIGNOFF PASS rawang_dsp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``lock`` did not apply here, because the clone stood in a folder with no copy of the locked limits beside it (``there is no ../shared/lock, so nothing was compared``). The limits file is the one that ``lock`` passed in ``signoff_06`` and in the ``make ci`` run below, and it has not changed since. Its figures equal those of ``signoff_06``: setup +70.6 ps at SS, hold +7.9 ps at FF, shift setup +751.1 ps, skew 43.6 ps at the registers, IR drop 2.24%, power 110.5 mW, 44,874 placed cells, a die of 64,297.8 um2 and a workload of 0.9697 SIMD operations per cycle. The worst paths in its own reports are the same five multiplier and row-address paths at SS (+70.6 to +83.2 ps) and the same five scan shift hops at FF (+7.9 to +9.4 ps) as in ``runs/signoff_06.rst``.
+``lock`` did not apply here, because the clean checkout stood in a folder without the locked limits beside it, so the command had nothing to compare. The limits file is the one that ``lock`` passed in ``signoff_06`` and in the ``make ci`` run below, and it has not changed since. Its figures equal those of ``signoff_06``: setup +70.6 ps at SS, hold +7.9 ps at FF, shift setup +751.1 ps, skew 43.6 ps at the registers, IR drop 2.24%, power 110.5 mW, 44,874 placed cells, a die of 64,297.8 um2 and a workload of 0.9697 SIMD operations per cycle. The worst paths in its own reports are the same five multiplier and row-address paths at SS (+70.6 to +83.2 ps) and the same five scan shift hops at FF (+7.9 to +9.4 ps) as in ``runs/signoff_06.rst``.
 
 The project's own checks followed in the same ``make signoff``::
 

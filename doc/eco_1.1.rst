@@ -1,0 +1,43 @@
+Release 1.1 ECO: saturation flags
+=================================
+
+Release 1.1 adds the ``SAT_FLAGS`` register of the interface specification (Saturation flags, under Arithmetic) to the signed-off release 1.0 layout, ``route_15``. It is done as a functional ECO on that routed database, so that the placement, clock tree and wiring that were signed off stay as they are apart from the change. The release 1.0 RTL, testbench and flow scripts are not touched, and ``make`` still rebuilds ``route_15`` exactly.
+
+Logic change
+------------
+
+Each lane gets two event flops. ``acc_saturated`` is loaded in the accumulate stage (cycle ``t+4`` of a word issued at ``t``) with the lane's accumulate enable and the overflow condition of the 40-bit sum, the same condition that selects the clamped value for the accumulator. ``clamped`` is loaded with the result register in the write-back stage (``t+5``) from the clamp decision that the result register already uses. The datapath qualifies ``clamped`` with ``res_valid``, so that only a word with ``wb`` sets a flag. Both event flops are reset.
+
+The register block holds the 16 sticky bits (``LANES`` of each kind). Their next state is
+
+::
+
+    flags_next = (flags & ~clear) | events
+
+where ``clear`` is all ones under reset or a START that the sequencer takes, and the written data for a write to 0x0A0. The read multiplexer gets the new offset, and the revision byte of ``ID`` becomes 0x02.
+
+The change adds 32 flops for 8 lanes (16 event flops in the lanes and 16 flags in the register block) and, by our estimate, 60 to 120 gates: the two qualifying gates per lane, about three gates per sticky bit, 16 more inputs on the read multiplexer, and the two revision bits. The accumulator overflow condition already exists in each lane as the select of the clamping multiplexer, so the ECO reuses that net wherever the patched netlist has an equal one.
+
+ECO flow
+--------
+
+Every stage reads the database of the one before and saves its own, so a stage can be rerun alone.
+
+1. Patch. ``make`` copies the RTL, model, case generator and testbench into ``build/eco/src`` and applies the patches in ``eco/``.
+2. Synthesis of the patched RTL with the release 1.0 synthesis script and settings, unchanged.
+3. Cone transfer. The patched netlist is compared with the routed netlist register by register (names match). A register is new, or changed when its next state, simulated with random values on every register output and input port, differs from the routed design's. The fan-in cone of each new or changed register input is copied from the patched netlist into the routed database, walking back from the register until it reaches a register output, an input port, or a net whose simulated value equals that of a net in the routed design, which is then reused. Gates of the routed design that the change leaves without a load are removed (swept).
+4. Placement. Every existing cell is locked. Each new cell is put at the centre of the pins it connects to and legalized into free sites, from which the filler cells there are removed. No existing cell moves.
+5. Scan and clock. The new flops become scan flops. Each is inserted into the chain of its nearest scan flop, right after that flop, and clocked from the nearest leaf buffer of an ungated ``core_clk`` net.
+6. Routing. Only the nets whose pins changed lose their wiring and are routed again, incrementally in global routing and then in detailed routing.
+7. Repair. Setup, hold and electrical repair with existing cells held, so that only buffers are added and only new cells change size.
+8. Fill, parasitics and GDS.
+
+The ECO's sign-off configuration ``signoff/rawang_dsp_eco.toml`` includes the same locked limits. Its ``[frozen]`` table starts from ``route_15``'s final database and keeps the ports, pins, pin order, outline, clock tree (the new flops excepted, with the reason) and placement (the swept gates and the replaced filler cells excepted), and M8 and M9. Its goals bound the frozen figures: no cell moved, and cells added and nets rerouted within the bounds derived from the patch's synthesized size in the run record.
+
+Hazards we expect
+-----------------
+
+- The accumulator overflow condition ends the accumulator adder, one of the paths that limit setup (about 70 ps in hand at SS). The new flop sits beside the lane's accumulator flops and adds one AND gate, or none where the condition is reused.
+- The sticky bits sit in the register block, far from the lanes, so the event flops drive a long net with a whole cycle for it.
+- New scan hops and short paths from the event flops can miss hold at FF, which the repair stage mends with buffers.
+- The router may move wires of untouched neighbours, which counts under nets rerouted.
