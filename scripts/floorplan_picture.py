@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import sys
 
 import numpy as np
 import klayout.db as db
@@ -22,6 +23,9 @@ TREE_COLOUR = 0xe8202a
 TREE_WIDTH = 0.6
 LEAF_COLOUR = 0xf39200
 DIE_COLOUR = 0x606060
+MARK_COLOUR = 0x00a651
+MARK_FRAME = 0x004d25
+MARK_SIZE = 2.0
 SWAPPED_ORIENTATIONS = {"E", "W", "FE", "FW"}
 # Buffers that flow/cts.tcl places by hand, root to taps
 UPPER_TREE = re.compile(r"clock_(root|trunk|hub|quarter|eighth|tap)(_\d+)?$")
@@ -270,6 +274,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--clock", default="core_clk", help="clock port whose tree is drawn")
+    parser.add_argument("--mark", help="file of instance names drawn as marks, one a line")
+    parser.add_argument("--mark-title", default="marked cells", help="legend text of the marks")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -366,6 +372,18 @@ def main():
     print(f"floorplan_picture: {len(tree_nets)} {args.clock} nets above the leaf ({routed} routed), "
           f"{len(drivers)} tree buffers and gates, {len(leaves)} leaf cells")
 
+    # Marked cells, such as those an ECO added
+    marked = 0
+    if args.mark:
+        with open(args.mark) as source:
+            names = [line.strip() for line in source if line.strip()]
+        for name in names:
+            if name not in components:
+                sys.exit(f"floorplan_picture: {name} of {args.mark} is not in {args.def_file}")
+            shapes("mark").insert(square(bounding_box(components, masters, name).center(), MARK_SIZE))
+            marked += 1
+        print(f"floorplan_picture: {marked} cells marked")
+
     shapes("die").insert(db.Box(*die))
 
     # Legend below the die
@@ -375,7 +393,9 @@ def main():
                [("upper", f"{args.clock} upper tree, port to taps"), ("upper buffer", "its buffers")],
                [("tree", "trees below the taps, above the leaf"), ("buffer", "their buffers and gates"),
                 ("leaf", "leaf buffers and gates")]]
-    sizes = {"macro": swatch, "upper buffer": 3.0, "buffer": 1.8, "leaf": 1.2}
+    if marked:
+        entries.append([("mark", f"{args.mark_title} ({marked})")])
+    sizes = {"macro": swatch, "upper buffer": 3.0, "buffer": 1.8, "leaf": 1.2, "mark": MARK_SIZE}
     for number, row in enumerate(entries):
         bottom = -8.0 - 5.5 * number
         middle = bottom + swatch / 2
@@ -413,7 +433,8 @@ def main():
     styles += [("macro", MACRO_FILL, MACRO_FRAME, 2), ("die", None, DIE_COLOUR, 1),
                ("tree", TREE_COLOUR, TREE_COLOUR, 0), ("leaf", LEAF_COLOUR, LEAF_COLOUR, 0),
                ("buffer", TREE_COLOUR, UPPER_COLOUR, 1), ("upper", UPPER_COLOUR, UPPER_COLOUR, 0),
-               ("upper buffer", UPPER_COLOUR, 0xffffff, 1), ("label", TEXT_COLOUR, TEXT_COLOUR, 0)]
+               ("upper buffer", UPPER_COLOUR, 0xffffff, 1), ("mark", MARK_COLOUR, MARK_FRAME, 1),
+               ("label", TEXT_COLOUR, TEXT_COLOUR, 0)]
     for name, fill, frame, width in styles:
         if name not in layers:
             continue
