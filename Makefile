@@ -3,6 +3,7 @@
 include tools/tools.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 .DEFAULT_GOAL := all
 
 TOP := rawang_dsp
@@ -40,7 +41,7 @@ export ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 STAGE := python3 scripts/stage.py --stamps $(STAMPS) $(RESTAMP)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES)
 
-.PHONY: all synth floorplan scan gplace stitch place cts repair groute route eco fill gds final-image signoff image check-stitch check-place \
+.PHONY: signoff-base all synth floorplan scan gplace stitch place cts repair groute route eco fill gds final-image signoff image check-stitch check-place \
         check-floorplan check-floorplan-bad check-floorplan-bad-outline timing-record ci-flow ci equivalence early clean-flow \
         model-test signoff-function unit
 
@@ -144,7 +145,10 @@ final-image: fill
 # Sign-off of the routed design, one run at a time
 SIGNOFF_JOBS ?= 4
 
-signoff: gds
+# The release layout and the release 1.1 ECO on it, each to its own sign-off and checks
+signoff: signoff-base signoff-eco
+
+signoff-base: gds
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	$(MAKE) --no-print-directory checks check-rules-routed SCAN_NETLIST=$(FLOW_DIR)/final.v \
 	    CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef ROUTED_DATABASE=$(FLOW_DIR)/final.odb || status=1; \
@@ -233,7 +237,8 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	scripts/ci_steps.sh model-test unit signoff-function ci-flow equivalence early check-scan check-reset check-rules checks-bad
+	scripts/ci_steps.sh model-test unit signoff-function eco-function ci-flow equivalence early check-scan check-reset check-rules \
+	    checks-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/4_stitch.v $(STAMPS) $(LOGS) \

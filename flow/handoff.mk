@@ -7,15 +7,17 @@ HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)-%))
 
-# Layout and mode constraints as the sign-off configuration names them
-HANDOFF_CONFIG = python3 scripts/signoff_config.py $(SIGNOFF_CONFIG) $(1)
+# Layout and mode constraints as the sign-off configuration names them. The views of the
+# current release come from the release 1.1 ECO's layout.
+HANDOFF_SIGNOFF_CONFIG ?= $(ECO_CONFIG)
+HANDOFF_CONFIG = python3 scripts/signoff_config.py $(HANDOFF_SIGNOFF_CONFIG) $(1)
 HANDOFF_DEF ?= $(shell $(call HANDOFF_CONFIG,files.def))
 HANDOFF_GDS ?= $(shell $(call HANDOFF_CONFIG,files.gds))
 HANDOFF_SDC = $(shell $(call HANDOFF_CONFIG,sdc.$(1)))
 
 # The views wait for the flow's GDS. Views of another layout can be made without running
 # the flow, for example: make handoff HANDOFF_FLOW= HANDOFF_DEF=build/flow/9_route.def
-HANDOFF_FLOW ?= gds
+HANDOFF_FLOW ?= eco-gds
 
 HANDOFF_INPUTS = $(HANDOFF_DEF) flow/settings.tcl flow/setup.tcl $(TOOL_FILES)
 HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -24,12 +26,12 @@ HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) DONT_USE_CEL
         $(HANDOFF_MODES:%=handoff-%) check-handoff check-handoff-bad check-timing-model \
         $(HANDOFF_MODELS:%=check-timing-model-%) check-timing-model-bad
 
-handoff: handoff-gds handoff-abstract $(HANDOFF_CORNERS:%=handoff-%) $(HANDOFF_MODELS:%=handoff-%) \
+handoff: check-handoff-same-abstract handoff-gds handoff-abstract $(HANDOFF_CORNERS:%=handoff-%) $(HANDOFF_MODELS:%=handoff-%) \
     $(HANDOFF_MODES:%=handoff-%) check-handoff check-timing-model check-timing-model-bad
 
 # GDS from the flow's merge of the same layout
 handoff-gds: $(HANDOFF_FLOW)
-	@test -n "$(HANDOFF_GDS)" || { echo "handoff-gds: $(SIGNOFF_CONFIG) names no GDS"; exit 1; }
+	@test -n "$(HANDOFF_GDS)" || { echo "handoff-gds: $(HANDOFF_SIGNOFF_CONFIG) names no GDS"; exit 1; }
 	@test -f $(HANDOFF_GDS) || { echo "handoff-gds: $(HANDOFF_GDS) is missing"; exit 1; }
 	@test ! $(HANDOFF_DEF) -nt $(HANDOFF_GDS) || { echo "handoff-gds: $(HANDOFF_GDS) is older than $(HANDOFF_DEF)"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
@@ -163,3 +165,29 @@ check-timing-model-bad: handoff-func-slow handoff-abstract
 	    grep -q '^FAIL .*: 2 of [0-9]* arcs over their bound, 0 other faults$$' $(TIMING_MODEL_BAD_LOG) || \
 	    { echo "check-timing-model-bad: failed, but not on the altered arc"; exit 1; }
 	@echo "check-timing-model-bad: failed as it must"
+
+# The SoC's floorplan takes the release 1.1 abstract unchanged only if its LEF and pin order
+# equal those of the release 1.0 layout, which are written again here from that layout.
+RELEASE_1_0_DIR = build/handoff_1.0
+
+.PHONY: check-handoff-same-abstract
+check-handoff-same-abstract: handoff-abstract
+	$(MAKE) --no-print-directory handoff-abstract HANDOFF_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) HANDOFF_FLOW=gds \
+	    HANDOFF_DIR=$(RELEASE_1_0_DIR)
+	cmp $(RELEASE_1_0_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+	cmp $(RELEASE_1_0_DIR)/$(TOP)_pins.csv $(HANDOFF_DIR)/$(TOP)_pins.csv
+	@echo "check-handoff-same-abstract: the LEF and the pin order equal release 1.0's"
+
+# The comparison must fail on a copy of the release 1.0 LEF with core_rst_n moved by 0.5 um.
+.PHONY: check-handoff-same-abstract-bad
+handoff: check-handoff-same-abstract-bad
+
+check-handoff-same-abstract-bad: check-handoff-same-abstract
+	@mkdir -p $(HANDOFF_LOGS)
+	perl -0pe 's/(PIN core_rst_n\b.*?RECT\s+)([0-9.]+)/$$1.sprintf("%.3f", $$2 + 0.5)/se' $(RELEASE_1_0_DIR)/$(TOP).lef \
+	    > $(HANDOFF_LOGS)/moved_pin.lef
+	@if cmp -s $(HANDOFF_LOGS)/moved_pin.lef $(RELEASE_1_0_DIR)/$(TOP).lef; then \
+	    echo "check-handoff-same-abstract-bad: the planted fault changed nothing"; exit 1; fi
+	@if cmp $(HANDOFF_LOGS)/moved_pin.lef $(HANDOFF_DIR)/$(TOP).lef; then \
+	    echo "check-handoff-same-abstract-bad: the comparison passed a moved pin"; exit 1; fi
+	@echo "check-handoff-same-abstract-bad: failed as it must"
