@@ -167,17 +167,17 @@ The saturation flags of release 1.1 were reviewed from the requirements, the spe
      - fixed (plan)
      - About half of the filler sites beside cells serve as padding. A new gate put into any filler gap could abut a flop with five signal pins and break the padding rule, and the plan ran none of the project's own checks on the ECO database.
      - The ECO legalizes with the flow's padding, and ``make signoff`` runs the rule, scan, reset and clock checks on the ECO's final database.
-     - ``check-rules-routed`` on the ECO database, run ``eco_01``
+     - ``check-rules-routed`` on the ECO database, run ``eco_02``
    * - E3
      - fixed (plan)
      - Putting each new flop after its nearest scan flop puts all 32 on 11 chains, since the lanes and the register block lie on chains 1 to 12. One chain then reaches 596 flops while chain 14 stays at 593, against a spread of at most 2.
-     - Each flop goes after the nearest flop of a chain that is still below the longest allowed length, shortest hop first. The chains end at 595 flops, and 593 on the one without a new flop.
+     - Each flop goes after the nearest flop of a chain that is still below the longest allowed length, shortest hop first. With the 49 flops of the final patch every ``core_clk`` chain ends at 596 flops.
      - chain lengths in the ECO log, scan shift check on the ECO netlist
    * - E4
      - fixed (plan)
      - ``SAT_FLAGS`` and the revision byte change ``rsp_rdata[15:0]``, whose fan-in cones in ``route_15`` hold about a thousand cells. If synthesis rebuilds the read multiplexer, few of its nets match, so the estimate of 60 to 120 gates is too small, and bounds set after the run bound nothing.
-     - A trial of the cone transfer ran before the layout stages. It copies 398 cells and sweeps 268, and the bounds of the frozen goals were set from the patch's synthesized size and that trial, before the run.
-     - ``[frozen]`` goals of the ECO configuration, run ``eco_01``
+     - The first patch kept the new offset in the multiplexer, and its trial copied 398 gates and swept 268, which the route could not close (``eco_01``). The flags and the new revision are now merged behind the response register, so the multiplexer and its nets stay as they were, and the transfer copies 202 gates and sweeps 32. The bounds of the frozen goals were set from the patch's synthesized size and that trial before the route.
+     - ``[frozen]`` goals of the ECO configuration, runs ``eco_01`` and ``eco_02``
    * - E5
      - fixed (specification)
      - A START written while a program halts is taken one cycle after the HALT word issues and clears the flags, while the HALT word and the five words before it still set theirs in the next six cycles. Those flags show in the new run.

@@ -14,9 +14,11 @@ The register block holds the 16 sticky bits (``LANES`` of each kind). Their next
 
     flags_next = (flags & ~clear) | events
 
-where ``clear`` is all ones under reset or a START that the sequencer takes, and the written data for a write to 0x0A0. The read multiplexer gets the new offset, and the revision byte of ``ID`` becomes 0x02.
+where ``clear`` is all ones under reset or a START that the sequencer takes, and the written data for a write to 0x0A0.
 
-The change adds 32 flops for 8 lanes (16 event flops in the lanes and 16 flags in the register block) and, by our estimate, 60 to 120 gates: the two qualifying gates per lane, about three gates per sticky bit, 16 more inputs on the read multiplexer, and the two revision bits. The accumulator overflow condition already exists in each lane as the select of the clamping multiplexer, so the ECO reuses that net wherever the patched netlist has an equal one.
+The flags and the new revision reach the host behind the response register ``rsp_rdata``, not through the read multiplexer in front of it. At a register read, 16 response flops take the flags if the offset is 0x0A0 and 0 otherwise, and one flop notes a read of ``ID``. The response is then ``rsp_rdata`` with those 16 bits ORed in and, after an ``ID`` read, 0x02 in place of the revision byte. ``rsp_rdata`` reads 0 at 0x0A0 and the old revision, 0x01, at ``ID``, as in release 1.0, so its read multiplexer of about a thousand cells is left as it was. The first version of the patch added the new offset to that multiplexer. Synthesis then built all of it anew, and the cone transfer had to copy 398 gates into the densest part of the row channel, where the route could not be closed (``runs/eco_01.rst``).
+
+The change adds 49 flops for 8 lanes: 16 event flops in the lanes, 16 flags and 17 response flops in the register block. The cone transfer copies 202 gates.
 
 ECO flow
 --------
@@ -26,9 +28,9 @@ Every stage reads the database of the one before and saves its own, so a stage c
 1. Patch. ``make`` copies the RTL, model, case generator and testbench into ``build/eco/src`` and applies the patches in ``eco/``.
 2. Synthesis of the patched RTL with the release 1.0 synthesis script and settings, unchanged.
 3. Cone transfer. The patched netlist is compared with the routed netlist register by register (names match). A register is new, or changed when its next state, simulated with random values on every register output and input port, differs from the routed design's. The fan-in cone of each new or changed register input is copied from the patched netlist into the routed database, walking back from the register until it reaches a register output, an input port, or a net whose simulated value equals that of a net in the routed design, which is then reused. Gates of the routed design that the change leaves without a load are removed (swept).
-4. Placement. Every existing cell is locked. Each new cell is put at the centre of the pins it connects to and legalized into free sites, from which the filler cells there are removed. No existing cell moves.
-5. Scan and clock. The new flops become scan flops. Each is inserted into the chain of its nearest scan flop, right after that flop, and clocked from the nearest leaf buffer of an ungated ``core_clk`` net.
-6. Routing. Only the nets whose pins changed lose their wiring and are routed again, incrementally in global routing and then in detailed routing.
+4. Placement. Every existing cell is locked and the fill is taken out. A new flop goes to the centre of the start cells that its own new gates tie it to, and a new gate to the centre of the cells it connects to, or to the site of a swept gate within 15 um of that centre. The columns along the SRAMs' pin edges are kept clear, and the cells are legalized with the flow's padding. Fill that no new cell covers goes back under its own name. No existing cell moves.
+5. Scan and clock. The new flops become scan flops. Each goes into the chain of its nearest scan flop, right after that flop, on a chain that stays within one flop of the others, and is clocked from the nearest leaf buffer of an ungated ``core_clk`` net.
+6. Routing. Only the nets whose pins changed lose their wiring and are routed again, incrementally in global routing and then in detailed routing. Where that leaves markers, the design is routed again in detail along its stored global routes, with the clock tree's own nets kept (``runs/eco_01.rst``).
 7. Repair. Setup, hold and electrical repair with existing cells held, so that only buffers are added and only new cells change size.
 8. Fill, parasitics and GDS.
 
@@ -37,7 +39,7 @@ The ECO's sign-off configuration ``signoff/rawang_dsp_eco.toml`` includes the sa
 Hazards we expect
 -----------------
 
-- The accumulator overflow condition ends the accumulator adder, one of the paths that limit setup (about 70 ps in hand at SS). The new flop sits beside the lane's accumulator flops and adds one AND gate, or none where the condition is reused.
+- The accumulator overflow condition ends the accumulator adder, one of the paths that limit setup (about 70 ps in hand at SS). The new flop sits as near the lane's accumulator flops as free sites allow and adds one AND gate, since the condition itself is reused.
 - The sticky bits sit in the register block, far from the lanes, so the event flops drive a long net with a whole cycle for it.
 - New scan hops and short paths from the event flops can miss hold at FF, which the repair stage mends with buffers.
 - The router may move wires of untouched neighbours, which counts under nets rerouted.

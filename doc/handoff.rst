@@ -46,6 +46,11 @@ Views
 
 The views are written by nine sessions of the router (the abstract, one extraction for each corner, one model for each mode and corner, and one SDC for each mode), each of which reads the layout's DEF afresh. The logs, with the worst setup and hold slack that each timing session saw, are in ``build/handoff/logs/``.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation flags as an ECO on the release 1.0 layout (``doc/eco_1.1.rst``), so ``make handoff`` now writes the views from the ECO's layout, which ``signoff/rawang_dsp_eco.toml`` names. The abstract and the pin order come out byte for byte as release 1.0's: ``make check-handoff-same-abstract`` writes both again from the release 1.0 layout into ``build/handoff_1.0/`` and compares them, and it fails on a copy with ``core_rst_n`` moved by 0.5 um. The SoC's floorplan and its routing around the block therefore need no change. The GDS, the netlist, both SPEF files, the four timing models and the two SDC files are new, because the block's cells and wires changed. The SoC must take all of them together and time the block again.
+
 Abstract
 --------
 
