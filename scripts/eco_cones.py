@@ -11,6 +11,7 @@ which are reused. The edits go out as a Tcl file of odb commands, and a summary 
 import argparse
 import gzip
 import json
+import os
 import random
 import re
 import sys
@@ -490,6 +491,8 @@ def main():
                                                           for m in {c["master"] for c in created.values()}}).items())),
         "nets_reused": sum(1 for net, target in mapped.items() if not target.startswith(args.prefix)),
     }
+    for path in (args.summary, args.tcl):
+        os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     with open(args.summary, "w") as out:
         json.dump({"summary": summary, "cells": list(created.values()), "flops": flops, "edits": edits,
                    "nets": new_nets}, out, indent=1)
