@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/setup.tcl
 source flow/rules.tcl
+source $::env(ECO_HOOKS)
 
 set eco_dir $::env(ECO_DIR)
 read_db $eco_dir/3_route.odb
@@ -14,9 +15,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 apply_clock_rule
 
 set reports $eco_dir/reports
-set clear_rounds 3
-for {set round 1} {$round <= $clear_rounds} {incr round} {
-    set report $reports/3_clear_$round.rpt
+
+proc markers {report} {
     detailed_route -check_only -output_drc $report
     set handle [open $report]
     set text [read $handle]
@@ -25,9 +25,19 @@ for {set round 1} {$round <= $clear_rounds} {incr round} {
     foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
         if {$name ni {VDD VSS}} { lappend nets $name }
     }
-    set nets [lsort -unique $nets]
-    if {![llength $nets]} break
-    puts "eco: round $round, [regexp -all {violation type} $text] markers, [llength $nets] nets routed again"
+    return [list [regexp -all {violation type} $text] [lsort -unique $nets]]
+}
+
+# First the router mends the markers in place. Where some stay, their nets lose their wiring
+# and are routed again, and the router mends what that leaves, for a few rounds.
+lassign [markers $reports/3_clear_0.rpt] count nets
+puts "eco: $count markers after the route"
+if {$count} { puts "eco: [mend_route_markers] markers left after mending in place" }
+set clear_rounds 3
+for {set round 1} {$round <= $clear_rounds} {incr round} {
+    lassign [markers $reports/3_clear_$round.rpt] count nets
+    if {!$count} break
+    puts "eco: round $round, $count markers, [llength $nets] nets routed again"
     global_route -start_incremental
     foreach name $nets {
         set net [$block findNet $name]
@@ -35,7 +45,9 @@ for {set round 1} {$round <= $clear_rounds} {incr round} {
     }
     global_route -end_incremental
     detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+    puts "eco: [mend_route_markers] markers left after mending in place"
 }
-detailed_route -check_only -output_drc $reports/3_clear.rpt
+lassign [markers $reports/3_clear.rpt] count nets
+puts "eco: $count markers left"
 
 write_db $eco_dir/3_clear.odb

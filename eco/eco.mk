@@ -68,8 +68,8 @@ eco-route: eco-place
 	    --outputs $(ECO_DIR)/3_route.odb --log $(ECO_LOGS)/3_route.log -- $(PIN) $(PNR_RUN) eco/route.tcl
 
 eco-clear: eco-route
-	$(ECO_ENV) $(ECO_STAGE) clear --env ECO_DIR DONT_USE_CELLS \
-	    --inputs $(ECO_DIR)/3_route.odb $(ECO_COMMON) eco/clear.tcl \
+	$(ECO_ENV) ECO_HOOKS=tools/eco_hooks.tcl $(ECO_STAGE) clear --env ECO_DIR DONT_USE_CELLS ECO_HOOKS \
+	    --inputs $(ECO_DIR)/3_route.odb $(ECO_COMMON) tools/eco_hooks.tcl eco/clear.tcl \
 	    --outputs $(ECO_DIR)/3_clear.odb --log $(ECO_LOGS)/3_clear.log -- $(PIN) $(PNR_RUN) eco/clear.tcl
 
 eco-repair: eco-clear
