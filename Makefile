@@ -144,12 +144,14 @@ final-image: fill
 
 # Sign-off of the routed design, one run at a time
 SIGNOFF_JOBS ?= 4
+# --record on the first whole run of a layout writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # The release layout and the release 1.1 ECO on it, each to its own sign-off and checks
 signoff: signoff-base signoff-eco
 
 signoff-base: gds
-	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks check-rules-routed SCAN_NETLIST=$(FLOW_DIR)/final.v \
 	    CLOCK_DATABASE=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef ROUTED_DATABASE=$(FLOW_DIR)/final.odb || status=1; \
 	exit $$status

@@ -99,7 +99,7 @@ eco-function: eco-src
 
 # Sign-off of the ECO layout, then the project's own checks on its netlist, RTL and database
 signoff-eco: eco-gds
-	$(PIN) signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rawang_dsp-eco; status=$$?; \
+	$(PIN) signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rawang_dsp-eco; status=$$?; \
 	$(MAKE) --no-print-directory check-scan check-rules-routed check-clock SCAN_NETLIST=$(ECO_DIR)/final.v \
 	    CHECKS_DIR=build/checks/eco CLOCK_DATABASE=$(ECO_DIR)/final.odb CLOCK_SPEF=$(ECO_DIR)/final.spef \
 	    ROUTED_DATABASE=$(ECO_DIR)/final.odb || status=1; \
