@@ -118,6 +118,40 @@ while {[llength $waiting]} {
     set waiting $next
 }
 
+# Every new cell, flops too, then moves to the mean of the centres of its nets' other pins,
+# with the start cells fixed, and the rounds repeat until the cells settle (a star model of
+# the wire length). The first centres alone left the register block's new gates on both
+# sides of slice 0's supply straps, and their wires across the straps could not be routed.
+# Scan and clock pins are left out, since the chains and the clock are joined afterwards.
+for {set round 0} {$round < $relax_rounds} {incr round} {
+    foreach inst $added {
+        set x 0.0
+        set y 0.0
+        set nets 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
+            set px 0.0
+            set py 0.0
+            set count 0
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst || [[$other getMTerm] getName] in {SI SE}} continue
+                lassign [$peer getLocation] ox oy
+                set px [expr {$px + $ox}]
+                set py [expr {$py + $oy}]
+                incr count
+            }
+            if {!$count} continue
+            set x [expr {$x + $px / $count}]
+            set y [expr {$y + $py / $count}]
+            incr nets
+        }
+        if {$nets} { $inst setLocation [expr {round($x / $nets)}] [expr {round($y / $nets)}] }
+    }
+}
+
 # New gates take the sites of the swept ones where one lies near, since the global placement
 # put the old read multiplexer where its wires fit. The rest stay at their centres.
 set handle [open $eco_dir/swept_sites.txt]
