@@ -167,7 +167,7 @@ The saturation flags of release 1.1 were reviewed from the requirements, the spe
      - fixed (plan)
      - About half of the filler sites beside cells serve as padding. A new gate put into any filler gap could abut a flop with five signal pins and break the padding rule, and the plan ran none of the project's own checks on the ECO database.
      - The ECO legalizes with the flow's padding, and ``make signoff`` runs the rule, scan, reset and clock checks on the ECO's final database.
-     - ``check-rules-routed`` on the ECO database, run ``eco_02``
+     - ``check-rules-routed`` on the ECO database, runs ``eco_02`` and ``eco_03``
    * - E3
      - fixed (plan)
      - Putting each new flop after its nearest scan flop puts all 32 on 11 chains, since the lanes and the register block lie on chains 1 to 12. One chain then reaches 596 flops while chain 14 stays at 593, against a spread of at most 2.

@@ -28,10 +28,10 @@ Every stage reads the database of the one before and saves its own, so a stage c
 1. Patch. ``make`` copies the RTL, model, case generator and testbench into ``build/eco/src`` and applies the patches in ``eco/``.
 2. Synthesis of the patched RTL with the release 1.0 synthesis script and settings, unchanged.
 3. Cone transfer. The patched netlist is compared with the routed netlist register by register (names match). A register is new, or changed when its next state, simulated with random values on every register output and input port, differs from the routed design's. The fan-in cone of each new or changed register input is copied from the patched netlist into the routed database, walking back from the register until it reaches a register output, an input port, or a net whose simulated value equals that of a net in the routed design, which is then reused. Gates of the routed design that the change leaves without a load are removed (swept).
-4. Placement. Every existing cell is locked and the fill is taken out. A new flop goes to the centre of the start cells that its own new gates tie it to, and a new gate to the centre of the cells it connects to, or to the site of a swept gate within 15 um of that centre. The columns along the SRAMs' pin edges are kept clear, and the cells are legalized with the flow's padding. Fill that no new cell covers goes back under its own name. No existing cell moves.
+4. Placement. Every existing cell is locked and the fill is taken out. A new flop starts at the centre of the start cells that its own new gates tie it to, and a new gate at the centre of the cells it connects to. Every new cell then moves, for 40 rounds, to the mean of the centres of its nets' other pins with the start cells fixed (a star model of the wire length), and a new gate takes the site of a swept gate within 15 um of where it ends. The columns along the SRAMs' pin edges are kept clear, and the cells are legalized with the flow's padding. Fill that no new cell covers goes back under its own name. No existing cell moves.
 5. Scan and clock. The new flops become scan flops. Each goes into the chain of its nearest scan flop, right after that flop, on a chain that stays within one flop of the others, and is clocked from the nearest leaf buffer of an ungated ``core_clk`` net.
-6. Routing. Only the nets whose pins changed lose their wiring and are routed again, incrementally in global routing and then in detailed routing. Where that leaves markers, the design is routed again in detail along its stored global routes, with the clock tree's own nets kept (``runs/eco_01.rst``).
-7. Repair. Setup, hold and electrical repair with existing cells held, so that only buffers are added and only new cells change size.
+6. Routing. Only the nets whose pins changed lose their wiring and are routed again, incrementally in global routing and then in detailed routing. The router mends what markers that leaves in place, and routes their nets again in up to three rounds. Routing the whole design again along its stored global routes, with the clock tree's own nets kept, remains a setting (``whole_route_after_markers``), used in ``eco_02`` and off since.
+7. Repair. The fill is taken out again, and setup, hold and electrical repair runs with the existing cells held, so that only buffers are added and only new cells change size. Fill that no repair cell covers goes back under its own name.
 8. Fill, parasitics and GDS.
 
 The ECO's sign-off configuration ``signoff/rawang_dsp_eco.toml`` includes the same locked limits. Its ``[frozen]`` table starts from ``route_15``'s final database and keeps the ports, pins, pin order, outline, clock tree (the new flops excepted, with the reason) and placement (the swept gates and the replaced filler cells excepted), and M8 and M9. Its goals bound the frozen figures: no cell moved, and cells added and nets rerouted within the bounds derived from the patch's synthesized size in the run record.
@@ -43,3 +43,14 @@ Hazards we expect
 - The sticky bits sit in the register block, far from the lanes, so the event flops drive a long net with a whole cycle for it.
 - New scan hops and short paths from the event flops can miss hold at FF, which the repair stage mends with buffers.
 - The router may move wires of untouched neighbours, which counts under nets rerouted.
+
+What the runs gave
+------------------
+
+Runs ``eco_02`` and ``eco_03`` (``runs/eco_02.rst``, ``runs/eco_03.rst``) bore out three of the hazards and met two that the plan had not foreseen.
+
+- With the first placement rule the route of the touched nets alone did not close. Its markers lay where slice 0's supply straps cross the logic band between its SRAM rows, because the register block's new gates sat on both sides of the straps. ``eco_02`` then routed the whole design again, which passed every check but moved 34,117 nets. ``eco_03`` places every new cell by a star model of its wire length, the route of the touched nets leaves one marker, and the clear stage mends it.
+- The repair stage could not place a buffer until the fill was taken out. In ``eco_03`` it then mended 87 slew and load faults and a setup miss of 25 ps with 18 cells. The miss lay on the new ``clamped`` flop of lane 2, not on the accumulator adder, and the new event flops now hold the worst setup paths.
+- The router moves sound wires of untouched nets to make way for new ones, so even the route of the touched nets changes several times as many nets as it was given, and the goal on rerouted nets, set before the route at twice the touched count, fails (``signoff/pending``).
+- Hold at FF stayed within about a picosecond of release 1.0's, and the new scan hops needed no hold buffer.
+- With the whole route, ``core_clk`` insertion at the registers rose by about 10 ps although no cell or wire of the tree changed; with the route of the touched nets it rose by about 2 ps.

@@ -51,6 +51,29 @@ Release 1.1
 
 Release 1.1 adds the saturation flags as an ECO on the release 1.0 layout (``doc/eco_1.1.rst``), so ``make handoff`` now writes the views from the ECO's layout, which ``signoff/rawang_dsp_eco.toml`` names. The abstract and the pin order come out byte for byte as release 1.0's: ``make check-handoff-same-abstract`` writes both again from the release 1.0 layout into ``build/handoff_1.0/`` and compares them, and it fails on a copy with ``core_rst_n`` moved by 0.5 um. The SoC's floorplan and its routing around the block therefore need no change. The GDS, the netlist, both SPEF files, the four timing models and the two SDC files are new, because the block's cells and wires changed. The SoC must take all of them together and time the block again.
 
+.. list-table:: Views of release 1.1 against release 1.0 (``make handoff HANDOFF_FLOW= CPUS=12-14 THREADS=8`` on the ECO layout of run ``eco_03``)
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - view
+     - changed
+     - check on release 1.1
+   * - ``rawang_dsp.lef``, ``rawang_dsp_pins.csv``
+     - no
+     - ``cmp`` with the views written again from ``route_15``: identical; ``check-handoff`` passes
+   * - ``rawang_dsp.gds``
+     - yes
+     - MD5 ``ba370cd89bfcb7076bff60fd7244a8b0``, the ECO's own merge; ``check-handoff-gds`` passes
+   * - ``rawang_dsp.v``, ``rawang_dsp_slow.spef``, ``rawang_dsp_fast.spef``
+     - yes
+     - 269 cells added and 32 removed, and the wires of the nets that the route changed (``runs/signoff_09.rst``)
+   * - the four timing models
+     - yes
+     - ``check-timing-model`` passes on all four: 1,544 arcs in ``func`` and 1,540 in ``shift`` within 2.0 ps of flat timing or pessimistic within the bound; the ``hwdata`` hold arcs are 17.5 ps (SS) and 11.1 ps (FF) pessimistic, as in release 1.0
+   * - ``rawang_dsp_func.sdc``, ``rawang_dsp_shift.sdc``
+     - yes
+     - written from the ECO layout; not checked on their own
+
 Abstract
 --------
 

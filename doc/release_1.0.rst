@@ -68,3 +68,8 @@ Known gaps
 - The bench does not catch a design that lowers ``s_axis_tready`` one edge early at a core reset, and its check of ``STATUS.DRAINED`` covers the HALT of a word held on the input ring (``tests/cases/README.rst``).
 - Hold at FF is +7.9 ps at sign-off, and flat timing at the SoC may read a few ps less.
 - The run records before ``route_13`` give no worst paths, since their databases were not kept.
+
+GDS checksum
+------------
+
+The GDS of the release run (MD5 ``c0b103bf2b985db61237ad9012d9d722``, ``runs/release_1.0.rst``) carried the time at which it was written in its library and cell records, so a rebuild gave the same ``final.def`` but another GDS checksum. Since commit 0bec097 ``scripts/gds_merge.py`` writes the GDS without timestamps. The GDS of ``route_15`` then has MD5 ``fb2a303b2109fd9b3d4ac45dbd22381d``, which two rebuilds from an empty build folder on two machines gave alike, the second before ``signoff_07`` (``runs/signoff_07.rst``).

@@ -27,3 +27,6 @@ signoff_05,signoff,,,,,,,,whole sign-off of route_14 with --record: stopped afte
 route_15,gds,51.1,0.0,6.1,0,0,7384.2,44874,chain ends kept off cells that drive logic; reorder checks every logic input's driver (runs/route_15.rst)
 signoff_06,signoff,70.6,0.0,7.9,0,0,7384.2,44874,whole sign-off of route_15 with --record: SIGNOFF PASS, 28 checks passed (runs/signoff_06.rst)
 release_1.0,signoff,70.6,0.0,7.9,0,0,7384.2,44874,make signoff and make handoff from a clean checkout of aa30555: route_15 rebuilt exactly, SIGNOFF PASS with record 16 of 16, all project and hand-off checks pass (runs/release_1.0.rst)
+eco_01,route,,,,,,,,release 1.1 ECO trials of the first patch on route_15 (read multiplexer rebuilt): 398 gates copied; the route of the touched nets left 91 to 602 markers (runs/eco_01.rst)
+signoff_07,signoff,70.6,0.0,7.9,0,0,7384.2,44874,route_15 rebuilt in an empty build folder (same final.def) and signed off again with the lock judged: SIGNOFF PASS 29 passed (runs/signoff_07.rst)
+eco_02,gds,22.8,0.0,6.9,,0,7422.0,45138,release 1.1 ECO of the second patch on route_15: 202 gates and 49 flops added; route of the touched nets left 57 markers so the whole design was routed again in detail; repair added 45 cells after the fill was taken out (runs/eco_02.rst)
