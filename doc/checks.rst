@@ -162,6 +162,42 @@ These are the checks as ``make signoff`` runs them after the sign-off command, o
 
 The scan chains of ``final.v`` are those that the flow regrouped by clock leaf after the tree (``flow/scan_order.tcl``), and the scan shift check traces them in the netlist, so it does not depend on the stitching report.
 
+Results on the release 1.1 ECO layout
+-------------------------------------
+
+``make signoff-eco`` runs the same checks after the ECO's sign-off, on the ECO's netlist and database and on the patched RTL in ``build/eco/src``. On run ``eco_03`` (after ``signoff_09``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 50 12
+
+   * - check
+     - input
+     - figures
+     - verdict
+   * - scan shift
+     - the ECO's ``final.v``
+     - 16 chains of 337 to 596 flops, 9,277 flops, 2,323 bits compared, none wrong
+     - PASS
+   * - reset
+     - patched RTL
+     - 0 of 5 checked outputs unknown, 257 samples
+     - PASS
+   * - rules
+     - the ECO's ``final.odb``
+     - padding 0 exceptions over 22,397 cells, bands 0 exceptions over 48,882 routed signal nets and the supply, clock 0 exceptions over 379 upper ``core_clk`` nets
+     - PASS
+   * - clock tree
+     - the ECO's ``final.odb`` with its ``final.spef``
+     - insertion 338.5 ps, skew 72.2 ps over 8,958 sinks with the SRAM pins, SLVT 9.8%
+     - PASS
+   * - floorplan
+     - ``2_scan.def`` of release 1.0, the ECO's ``final.def``
+     - the floorplan and scan targets of release 1.0, with the ECO's placement legal
+     - PASS
+
+The scan check traces the chains again in the ECO's netlist, so it covers the 49 new flops and the hops into them. The rule check judges the new cells' padding, the bands with the new wires in them and the unchanged clock layers. The same checks passed on ``eco_02`` after ``signoff_08`` (``runs/signoff_08.rst``).
+
 Seen to fail
 ------------
 

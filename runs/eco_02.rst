@@ -1,7 +1,7 @@
 eco_02: the release 1.1 ECO with the flags behind the response register
 =========================================================================
 
-This run applies the second saturation-flag patch to the routed ``route_15`` database, stage by stage (``doc/eco_1.1.rst``), on eight threads (``make eco-gds CPUS=0-7 THREADS=8``, the route at commit 6479bca and the repair at the commit after it). Its layout was signed off as ``signoff_08`` and failed the ECO's goal on rerouted nets; run ``eco_03`` (``runs/eco_03.rst``) replaced it. The release 1.0 stages were first rebuilt in the same empty build folder, and their ``final.def`` came out as route_15's (MD5 ``4e4be8aa3d23dc85e553c55d0614224a``), so the ECO starts from the signed-off layout. The trials of the first patch are in ``runs/eco_01.rst``.
+This run applies the second saturation-flag patch to the routed ``route_15`` database, stage by stage (``doc/eco_1.1.rst``), on eight threads (``make eco-gds CPUS=0-7 THREADS=8``, the route at commit 6479bca and the repair at the commit after it). Its layout went through the whole sign-off as ``signoff_08`` and failed the ECO's goal on rerouted nets; run ``eco_03`` (``runs/eco_03.rst``) replaced it. The release 1.0 stages were first rebuilt in the same empty build folder, and their ``final.def`` came out as route_15's (MD5 ``4e4be8aa3d23dc85e553c55d0614224a``), so the ECO starts from the signed-off layout. The trials of the first patch are in ``runs/eco_01.rst``.
 
 Patch size and cone transfer
 ----------------------------
@@ -58,22 +58,12 @@ Routing the whole design again means that the wiring of nearly every signal net 
 Repair
 ------
 
-The first repair run (commit 6479bca) left the database as it was. With the fill still in place, the detailed placement of its first round found no free site for four buffers (``DPL-0036``), and the round was undone:
-
-::
-
-    [INFO RCX-0910] Routed: setup slack -123.323, total -358.989, hold slack -7.213, pins at or over limits 107.
-    [ERROR DPL-0036] Detailed placement failed, 12 sites short: fixed cells, blockages and regions leave too few where these cells may stand.
-    [INFO RCX-0912] Round 1 undone: DPL-0036.
+The first repair run (commit 6479bca) left the database as it was. With the fill still in place, the detailed placement of its first round found no free site for four buffers (12 sites short), and the round was undone. The routed database began the repair at setup -123.3 ps, hold -7.2 ps and 107 pins over their slew or load limits (``tools/logs/eco_repair.txt``).
 
 At -123 ps the worst path ran from ``g_lane[2].rs_select`` through the lane's clamp select (``_53404_``, reused) and five copied gates to the new ``g_lane[2].clamped`` flop. Two of the copied gates, a NAND2x1 and an OR3x1, drove 17 and 21 fF of wire with 200 to 280 ps of slew, because the copied gates were placed at the centres of the cells they connect to, which for this cone lie far apart. The 107 pins over their slew or load limit were mostly such nets and the long scan hops: ``u_stream_out.g_port[1].main_bits[28]/SI`` took 972 ps of slew from a new flop 160 um away.
 
-The repair stage now takes the fill out before it repairs, and puts back under its own name each filler cell that no new or repair cell covers. The second run:
+The repair stage now takes the fill out before it repairs, and puts back under its own name each filler cell that no new or repair cell covers. In the second run the first round reached setup -19.6 ps and hold +6.9 ps with no pin over its limits, and the second setup +22.8 ps::
 
-::
-
-    [INFO RCX-0911] Round 1 kept: setup slack -19.643, total -19.643, hold slack 6.870, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack 22.777, total 0.000, hold slack 6.870, pins at or over limits 0.
     eco: repair added 45 cells
     eco: 937982 filler cells put back, 173 replaced by repair cells
 

@@ -30,3 +30,6 @@ release_1.0,signoff,70.6,0.0,7.9,0,0,7384.2,44874,make signoff and make handoff 
 eco_01,route,,,,,,,,release 1.1 ECO trials of the first patch on route_15 (read multiplexer rebuilt): 398 gates copied; the route of the touched nets left 91 to 602 markers (runs/eco_01.rst)
 signoff_07,signoff,70.6,0.0,7.9,0,0,7384.2,44874,route_15 rebuilt in an empty build folder (same final.def) and signed off again with the lock judged: SIGNOFF PASS 29 passed (runs/signoff_07.rst)
 eco_02,gds,22.8,0.0,6.9,,0,7422.0,45138,release 1.1 ECO of the second patch on route_15: 202 gates and 49 flops added; route of the touched nets left 57 markers so the whole design was routed again in detail; repair added 45 cells after the fill was taken out (runs/eco_02.rst)
+signoff_08,signoff,33.9,0.0,6.7,,0,7422.0,45138,whole sign-off of eco_02 with --record: SIGNOFF FAIL on goals (nets rerouted 34117 of at most 1100); every other check and the own checks pass (runs/signoff_08.rst)
+eco_03,gds,14.2,0.0,6.5,,0,7419.3,45111,release 1.1 ECO with the new cells placed by a star model of their wire length: route of the touched nets left 1 marker and the clear stage mended it; repair added 18 cells; rebuilt alike (runs/eco_03.rst)
+signoff_09,signoff,30.4,0.0,5.0,,0,7419.3,45111,whole sign-off of eco_03 with --record: SIGNOFF OPEN 28 passed; goals open on nets rerouted (3101 of at most 1100); own checks pass (runs/signoff_09.rst)

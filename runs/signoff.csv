@@ -14,16 +14,16 @@ rawang_dsp,synth_cells,36871
 rawang_dsp,timed_endpoints,42342
 rawang_dsp,wire_length_um,1.13669e+06
 rawang_dsp-eco,bench_simd_ops_per_cycle,0.9697
-rawang_dsp-eco,cell_area_um2,7422.04
+rawang_dsp-eco,cell_area_um2,7419.28
 rawang_dsp-eco,core_area_um2,63078.9
 rawang_dsp-eco,die_area_um2,64297.8
 rawang_dsp-eco,excepted_endpoints,726
 rawang_dsp-eco,exceptions,9
-rawang_dsp-eco,hold_slack_ns,0.006661
+rawang_dsp-eco,hold_slack_ns,0.00499
 rawang_dsp-eco,max_delays_ns,1.111
 rawang_dsp-eco,period_ns,1.111
-rawang_dsp-eco,power_mw,110.659
-rawang_dsp-eco,setup_slack_ns,0.033907
+rawang_dsp-eco,power_mw,110.568
+rawang_dsp-eco,setup_slack_ns,0.030403
 rawang_dsp-eco,synth_cells,37093
 rawang_dsp-eco,timed_endpoints,42538
-rawang_dsp-eco,wire_length_um,1.16636e+06
+rawang_dsp-eco,wire_length_um,1.14643e+06
