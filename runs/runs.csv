@@ -33,3 +33,10 @@ eco_02,gds,22.8,0.0,6.9,,0,7422.0,45138,release 1.1 ECO of the second patch on r
 signoff_08,signoff,33.9,0.0,6.7,,0,7422.0,45138,whole sign-off of eco_02 with --record: SIGNOFF FAIL on goals (nets rerouted 34117 of at most 1100); every other check and the own checks pass (runs/signoff_08.rst)
 eco_03,gds,14.2,0.0,6.5,,0,7419.3,45111,release 1.1 ECO with the new cells placed by a star model of their wire length: route of the touched nets left 1 marker and the clear stage mended it; repair added 18 cells; rebuilt alike (runs/eco_03.rst)
 signoff_09,signoff,30.4,0.0,5.0,,0,7419.3,45111,whole sign-off of eco_03 with --record: SIGNOFF OPEN 28 passed; goals open on nets rerouted (3101 of at most 1100); own checks pass (runs/signoff_09.rst)
+eco_04a,route,,,,,1,,,trial on eco_03: untouched nets set dont_touch through the route; 2765 nets of release 1.0 changed (runs/eco_04.rst)
+eco_04b,route,,,,,2,,,trial on eco_03: untouched nets routed as first nets; 1785 nets of release 1.0 changed (runs/eco_04.rst)
+eco_04c,route,,,,,57,,,trial on eco_03: detailed route stopped after its first iteration; 2026 nets of release 1.0 changed (runs/eco_04.rst)
+eco_04d,route,,,,,4,,,trial on eco_03: nets that only gained pins keep their wires; 2471 nets of release 1.0 changed (runs/eco_04.rst)
+eco_04e,route,,,,,2,,,trial on eco_03: eco_04d with first nets; 2057 nets of release 1.0 changed (runs/eco_04.rst)
+eco_04f,route,,,,,4,,,trial: scan hops chosen by wire cost and eco_04d; 2359 nets of release 1.0 changed (runs/eco_04.rst)
+eco_04g,route,,,,,3136,,,trial: eco_04f with moved nets given back their wires; diverged and stopped in its second round (runs/eco_04.rst)
