@@ -18,7 +18,7 @@ Counted by ``scripts/route_changes.py ... --touched build/eco/touched.txt --bins
 Trials
 ------
 
-Each trial ran the route stage of ``eco_03`` (or, for ``eco_04f`` and ``eco_04g``, the ECO from its netlist stage) on eight threads in a scratch folder, beside other runs, so their times are not compared. The figure is the count of changed nets of release 1.0 after the route stage, by ``scripts/route_changes.py`` against route_15's ``final.def``; the 251 added and 32 removed nets come on top in each.
+Each trial ran the route stage of ``eco_03`` (or, for ``eco_04f``, ``eco_04g`` and ``eco_04h``, the ECO from its netlist or placement stage) on eight threads in a scratch folder, beside other runs, so their times are not compared. The figure is the count of changed nets of release 1.0 after the route stage, by ``scripts/route_changes.py`` against route_15's ``final.def``; the 251 added and 32 removed nets come on top in each.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,12 @@ Each trial ran the route stage of ``eco_03`` (or, for ``eco_04f`` and ``eco_04g`
      - 1,935, then 3,136
      - diverged: the first round gave 1,797 nets back and 487 touched nets had to be routed again, the second gave 2,240 back
 
+   * - eco_04h
+     - ``eco_03`` with the new cells kept out of the band x = 64 to 96 um, y = 85.1 to 141.7 um while they are legalized
+     - 3,150
+     - 83
+     - worse: the new wires still cross the band, and now longer
+
 ``eco_04c`` shows that the moves come in the first iteration of the detailed route, in which the router lays the new wires and makes way for them. ``eco_04g`` shows that the moves are needed: given their old wires back, the moved nets meet the new wires in 1,935 markers, and routing the new wires again moves more nets than before. With this router, the new wiring in the crowded band beside the SRAM pin edges costs four to five moved neighbours for each touched net, where the bound allowed about one.
 
 Outcome
@@ -77,4 +83,4 @@ Outcome
 
 - ``eco_03`` stays the release 1.1 layout, and ``rawang_dsp-eco:goals:nets_rerouted`` stays pending with its figure (3,101 of at most 1,100) and this cause. The bound itself stays as it was set before the route.
 - ``eco_04f``'s choice of scan hops is kept in ``runs/eco_04.patch`` and not in the flow: it cut the rerouted count by about 300 but would change the layout that ``signoff_09`` and the release run judge.
-- Not tried: keeping the new register-block cells out of the band x = 64 to 96 um at the cost of longer wires, or a patch that needs fewer new nets across it (for example, the flags and their read-back kept beside the lanes). Either changes the placement plan of the ECO, and the route would then have to be judged again from the start.
+- ``eco_04h`` shows that moving the new cells out of the band does not help, since their wires still cross it between the lanes on the east and the register block and host bridge on the west. Not tried: a patch that needs fewer new nets across the band (for example, the flags and their read-back kept beside the lanes, with one serial path to the register block), which changes the RTL patch and the interface timing of ``SAT_FLAGS``.

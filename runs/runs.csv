@@ -40,3 +40,4 @@ eco_04d,route,,,,,4,,,trial on eco_03: nets that only gained pins keep their wir
 eco_04e,route,,,,,2,,,trial on eco_03: eco_04d with first nets; 2057 nets of release 1.0 changed (runs/eco_04.rst)
 eco_04f,route,,,,,4,,,trial: scan hops chosen by wire cost and eco_04d; 2359 nets of release 1.0 changed (runs/eco_04.rst)
 eco_04g,route,,,,,3136,,,trial: eco_04f with moved nets given back their wires; diverged and stopped in its second round (runs/eco_04.rst)
+eco_04h,route,,,,,83,,,trial on eco_03: new cells kept out of the band x 64 to 96 um; 3150 nets of release 1.0 changed (runs/eco_04.rst)
