@@ -51,6 +51,6 @@ Runs ``eco_02`` and ``eco_03`` (``runs/eco_02.rst``, ``runs/eco_03.rst``) bore o
 
 - With the first placement rule the route of the touched nets alone did not close. Its markers lay where slice 0's supply straps cross the logic band between its SRAM rows, because the register block's new gates sat on both sides of the straps. ``eco_02`` then routed the whole design again, which passed every check but moved 34,117 nets. ``eco_03`` places every new cell by a star model of its wire length, the route of the touched nets leaves one marker, and the clear stage mends it.
 - The repair stage could not place a buffer until the fill was taken out. In ``eco_03`` it then mended 87 slew and load faults and a setup miss of 25 ps with 18 cells. The miss lay on the new ``clamped`` flop of lane 2, not on the accumulator adder, and the new event flops now hold the worst setup paths.
-- The router moves sound wires of untouched nets to make way for new ones, so even the route of the touched nets changes several times as many nets as it was given, and the goal on rerouted nets, set before the route at twice the touched count, fails (``signoff/pending``).
+- The router moves sound wires of untouched nets to make way for new ones, so even the route of the touched nets changes several times as many nets as it was given, and the goal on rerouted nets, set before the route at twice the touched count, fails (``signoff/pending``). The moves gather in the logic band beside the SRAM pin edges of slices 0 and 1, and the trials of ``runs/eco_04.rst`` (held or first-routed neighbours, kept wires, scan hops by wire cost, old wires given back, new cells kept out of the band) found no route within the bound.
 - Hold at FF is +5.0 ps in sign-off, 2.9 ps less than release 1.0's. The two worst hold paths are new scan hops into the response flops between two leaf nets, which the repair had left at +6.5 ps in its own timer without a hold buffer.
 - With the whole route, ``core_clk`` insertion at the registers rose by about 10 ps although no cell or wire of the tree changed; with the route of the touched nets it rose by about 2 ps.
