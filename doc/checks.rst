@@ -236,5 +236,7 @@ The checks added for release 1.0 are seen to fail as well:
      - The functional SS model with one hold arc 10 ps easier. The model check fails on exactly that arc, rise and fall (``doc/handoff.rst``).
    * - ``gds_bad.py`` (``check-handoff-gds-bad``)
      - The hand-off GDS with a label moved off its pin, a pin on the wrong metal and an SRAM reference deleted. The GDS check reports exactly these three faults.
+   * - ``route_changes_truncated.def``
+     - A DEF whose ``NETS`` section has no end. ``scripts/route_changes.py``, which counts the nets whose wiring an ECO changed (``runs/eco_04.rst``), stops with ``no complete NETS section`` and exit 1 instead of a count. It is run by hand; no make target calls it.
 
 The reset patch applies to the current ``stream_out.sv``. It has to be renewed when that part of the file changes, and the target then fails on the patch, not on the check.

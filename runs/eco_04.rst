@@ -6,7 +6,7 @@ The release 1.1 layout ``eco_03`` misses one of the ECO's own goals: the sign-of
 How the count is made
 ---------------------
 
-``scripts/route_changes.py`` compares the ``NETS`` section of two DEF files: a net counts as changed when the set of its routing statements differs, and nets found in only one file count as added or removed. On ``eco_03``'s ``final.def`` against route_15's it gives 2,800 changed, 269 added and 32 removed nets, 3,101 in all, which is the sign-off's figure, so the sign-off counts the same three groups. The script stops on a DEF without a complete ``NETS`` section (``tests/cases/route_changes/truncated.def``, exit 1).
+``scripts/route_changes.py`` compares the ``NETS`` section of two DEF files: a net counts as changed when the set of its routing statements differs, and nets found in only one file count as added or removed. On ``eco_03``'s ``final.def`` against route_15's it gives 2,800 changed, 269 added and 32 removed nets, 3,101 in all, which is the sign-off's figure, so the sign-off counts the same three groups. The script stops on a DEF without a complete ``NETS`` section (``tests/cases/checks/route_changes_truncated.def``, exit 1).
 
 Of ``eco_03``'s 3,101, 301 are the added and removed nets and 281 are nets of release 1.0 whose pins the edit changed. The other 2,519 are nets that the edit does not touch: 2,377 of them are moved by the route of the touched nets; the clear stage then changes the wiring of 459 nets again and the repair stage of 156, which adds 43 and 99 nets to those that differ from release 1.0 (counts between the stages' databases, written out as DEF). To meet the bound, with the added, removed and touched nets as they are, no more than 518 untouched nets could move in all stages together; the clear and repair stages alone took 142 of those in ``eco_03``.
 
