@@ -241,6 +241,6 @@ On the views of ``route_15`` every check of ``make handoff`` passes, and each ba
      - 0.06
      - 0.07
 
-The release run of ``make handoff`` is recorded in ``runs/release_1.0.rst``.
+The release run of ``make handoff`` is recorded in ``runs/release_1.0.rst`` for release 1.0 and in ``runs/release_1.1.rst`` for release 1.1, whose views passed the same checks.
 
 The timing-model sessions drop ``set_driving_cell`` and so see input transitions that no driver gives, so their own worst slacks in ``build/handoff/logs/`` are not sign-off figures. The models are compared with flat timing at one operating point only, undriven inputs and the 5 fF output load of the SDC, and other points of their tables are not compared. The router's allowance for tied inputs that switch together, which makes the AHB arcs pessimistic, is its own estimate and has not been compared with a circuit simulation. The SDC views are not checked on their own. The GDS check reads the top cell only, so the cell layouts, the routing and the SRAM contents are not looked at, and pin shapes without a label, the net names on pin shapes and clashes of cell names with the SoC's own cells are not checked.

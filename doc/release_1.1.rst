@@ -3,7 +3,7 @@ Rawang-DSP release 1.1
 
 Release 1.1 adds the per-lane saturation flags (``SAT_FLAGS`` at offset 0x0A0, ``doc/interface.rst``) and the revision byte 0x02 of ``ID`` to release 1.0, as a functional ECO on the routed ``route_15`` layout (``doc/eco_1.1.rst``). The release 1.0 RTL, testbench and flow are unchanged, and ``make`` still rebuilds ``route_15`` exactly (``final.def`` MD5 ``4e4be8aa3d23dc85e553c55d0614224a``, ``runs/eco_02.rst``). The patches in ``eco/`` are applied to a copy under ``build/eco/src``, and the ECO stages in ``eco/`` edit the routed database.
 
-**Release 1.1 is not signed off.** The ECO's own goal on rerouted nets is not met and stands on the pending list (below), and the release run from a clean checkout of the release commit, with ``make signoff`` and ``make handoff``, has not been made, so ``runs/release_1.1.rst`` does not exist yet. Its layout is run ``eco_03`` (``runs/eco_03.rst``), judged by the whole sign-off ``signoff_09``.
+**Release 1.1 is not signed off.** The ECO's own goal on rerouted nets is not met and stands on the pending list (below), so the release run from a clean checkout of the release commit 3f8f297, ``make signoff`` and ``make handoff`` with the locked limits beside it, ended ``SIGNOFF PASS`` for the base configuration and ``SIGNOFF OPEN`` for the ECO configuration on that goal alone, with every own check and the hand-off checks passing (``runs/release_1.1.rst``). Its layout is run ``eco_03`` (``runs/eco_03.rst``), judged by the whole sign-off ``signoff_09`` and again by the release run, which rebuilt it as the same files.
 
 What changed
 ------------
@@ -38,6 +38,8 @@ Sign-off
 
 Release 1.0's layout was rebuilt exactly and signed off again with the same sign-off command as ``signoff_07`` (``SIGNOFF PASS rawang_dsp: 29 passed``, with ``lock`` judged).
 
+The release run ``release_1.1`` (``runs/release_1.1.rst``) made ``make signoff`` and ``make handoff`` on a clean checkout of commit 3f8f297 with the locked limits beside it: ``SIGNOFF PASS rawang_dsp: 29 passed`` and ``SIGNOFF OPEN rawang_dsp-eco (not signed off): 29 passed; open: goals``, with ``lock`` and ``record`` passing in both, both layouts rebuilt as the same files (release 1.1 ``final.def`` MD5 ``efc75df5c7fdac21b3f48425cc20ff46``, GDS ``ba370cd89bfcb7076bff60fd7244a8b0``), every own check passing and the hand-off views passing their checks with the LEF and pin order equal to release 1.0's.
+
 Views
 -----
 
@@ -47,7 +49,7 @@ Pending and known gaps
 ----------------------
 
 - ``rawang_dsp-eco:goals:nets_rerouted``: 3,101 nets rerouted against the bound of 1,100. The bound was set before the route at twice the touched count, and the router moves sound wires of untouched nets to make way, most of all in the logic band beside the SRAM pin edges of slices 0 and 1, through which the new nets run between the lanes and the register block (``runs/eco_03.rst``). Eight trials of the route and placement (``runs/eco_04.rst``) found none within the bound; given their old wires back, the moved nets meet the new wires in nearly 2,000 markers, so the moves are needed.
-- The release run from a clean checkout has not been made.
+- The release run (``runs/release_1.1.rst``) gave ``SIGNOFF OPEN`` for the ECO configuration on the goal above; everything else in it passed.
 - The worst setup paths now end at the new event flops of the lanes (+30.4 ps), and the worst hold paths at FF are new scan hops into the response flops (+5.0 ps, 2.9 ps less than release 1.0's worst) (``runs/signoff_09.rst``).
 - A host write to an offset from 0x100 to 0xFFF acts on the release 1.0 register at the same offset below 0x100, against the interface specification; found by reading the RTL, not tested and not fixed.
 - The saturation flags' bench gaps: timing at one phase of ``hclk``, the same-cycle rule resting on equal crossing latency for writes and reads, and the 4-lane flags checked by the model and the generated case only.

@@ -41,3 +41,4 @@ eco_04e,route,,,,,2,,,trial on eco_03: eco_04d with first nets; 2057 nets of rel
 eco_04f,route,,,,,4,,,trial: scan hops chosen by wire cost and eco_04d; 2359 nets of release 1.0 changed (runs/eco_04.rst)
 eco_04g,route,,,,,3136,,,trial: eco_04f with moved nets given back their wires; diverged and stopped in its second round (runs/eco_04.rst)
 eco_04h,route,,,,,83,,,trial on eco_03: new cells kept out of the band x 64 to 96 um; 3150 nets of release 1.0 changed (runs/eco_04.rst)
+release_1.1,signoff,30.4,0.0,5.0,,0,7419.3,45111,make signoff and make handoff from a clean checkout of 3f8f297 with the lock beside it: SIGNOFF PASS rawang_dsp and SIGNOFF OPEN rawang_dsp-eco on nets rerouted (3101 of at most 1100); layouts rebuilt as the same files; own and hand-off checks pass (runs/release_1.1.rst)

@@ -6,11 +6,11 @@ Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio bas
 
 The picture, made by `make eco-picture` from the layout of run `eco_03`, shows the 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, the `core_clk` tree above the leaf buffers, and in green the 269 cells that the release 1.1 ECO added. The release 1.0 picture of run `route_15`, without the marks, is `doc/images/floorplan.png` (`make readme-picture`).
 
-**Status: release 1.1 is built and not signed off; release 1.0 stays signed off.** Release 1.1 adds the per-lane saturation flags (`SAT_FLAGS`, `doc/interface.rst`) as a functional ECO on the signed-off release 1.0 layout `route_15` (`doc/eco_1.1.rst`, `doc/release_1.1.rst`). Its layout is run `eco_03` (`runs/eco_03.rst`), made by the ECO stages of commit 9eae0f3. The whole sign-off of the ECO configuration, `signoff_09`, ended `SIGNOFF OPEN rawang_dsp-eco: 28 passed; open: goals` (`runs/signoff_09.rst`): every check of the block passed in both modes at every corner, and of the ECO's own goals on the frozen layout all but one hold (no start cell moved or resized, 269 cells added of at most 350, 32 removed of at most 63). Nets rerouted is 3,101 against a bound of 1,100, which was set before the route at about twice the 534 nets whose pins changed in run `eco_02`, because the router moves the wires of untouched neighbours to make way, most of all in the logic band beside the SRAM pin edges of slices 0 and 1; that item stands on the pending list, and eight trials of the route and placement (`runs/eco_04.rst`) found none within the bound. The project's own checks pass on the ECO layout, and `make handoff` writes the 1.1 views from it with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`). The release run of 1.1, `make signoff` and `make handoff` from a clean checkout of the release commit with the locked limits beside it, has not been made. Release 1.0 (`route_15`, `signoff_06`, `runs/release_1.0.rst`) was signed off again as `signoff_07` with the present sign-off command, and `make` still rebuilds it exactly.
+**Status: release 1.1 is built and not signed off; release 1.0 stays signed off.** Release 1.1 adds the per-lane saturation flags (`SAT_FLAGS`, `doc/interface.rst`) as a functional ECO on the signed-off release 1.0 layout `route_15` (`doc/eco_1.1.rst`, `doc/release_1.1.rst`). Its layout is run `eco_03` (`runs/eco_03.rst`), made by the ECO stages of commit 9eae0f3. The whole sign-off of the ECO configuration, `signoff_09`, ended `SIGNOFF OPEN rawang_dsp-eco: 28 passed; open: goals` (`runs/signoff_09.rst`): every check of the block passed in both modes at every corner, and of the ECO's own goals on the frozen layout all but one hold (no start cell moved or resized, 269 cells added of at most 350, 32 removed of at most 63). Nets rerouted is 3,101 against a bound of 1,100, which was set before the route at about twice the 534 nets whose pins changed in run `eco_02`, because the router moves the wires of untouched neighbours to make way, most of all in the logic band beside the SRAM pin edges of slices 0 and 1; that item stands on the pending list, and eight trials of the route and placement (`runs/eco_04.rst`) found none within the bound. The project's own checks pass on the ECO layout, and `make handoff` writes the 1.1 views from it with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`). The release run of 1.1, `make signoff` and `make handoff` from a clean checkout of the release commit 3f8f297 with the locked limits beside it (`runs/release_1.1.rst`), rebuilt both layouts as the same files and ended `SIGNOFF PASS` for release 1.0 and `SIGNOFF OPEN` for release 1.1 on that goal alone, with `lock` judged, every own check passing and the hand-off checks passing. Release 1.0 (`route_15`, `signoff_06`, `runs/release_1.0.rst`) was signed off again as `signoff_07` with the present sign-off command, and `make` still rebuilds it exactly.
 
 ## Targets
 
-Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop. Sign-off figures are from `signoff_09` on the release 1.1 layout `eco_03`, and the project's own checks ran on the same layout; release 1.0's figures are in `runs/signoff_06.rst` and `runs/signoff_07.rst`.
+Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop. Sign-off figures are from `signoff_09` on the release 1.1 layout `eco_03`, and the release run `release_1.1` gave the same figures on the rebuilt layout; the project's own checks ran on the same layout in both; release 1.0's figures are in `runs/signoff_06.rst` and `runs/signoff_07.rst`.
 
 | target | specification | measured (release 1.1) | source |
 | --- | --- | --- | --- |
@@ -36,12 +36,11 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 | ECO: cells added, removed | at most 350, 63 (`runs/eco_02.rst`) | 269, 32 | sign-off `goals` |
 | ECO: nets rerouted | at most 1,100 (`runs/eco_02.rst`) | 3,101, **pending** | sign-off `goals` |
 
-`runs/signoff_09.rst`, `runs/eco_03.rst` and `runs/eco_02.rst` have the report lines, the worst paths and the runs before.
+`runs/release_1.1.rst`, `runs/signoff_09.rst`, `runs/eco_03.rst`, `runs/eco_04.rst` and `runs/eco_02.rst` have the report lines, the worst paths, the trials and the runs before.
 
 ## What is open
 
 - Release 1.1 is not signed off. The ECO's goal on rerouted nets fails (3,101 against 1,100) and stands in `signoff/pending`; the new nets cross the crowded band beside the SRAM pin edges of slices 0 and 1, where the router moves four to five neighbours for each touched net. Eight trials (`runs/eco_04.rst`) found no route or placement within the bound; a patch with fewer new nets across the band was not tried.
-- The release run of 1.1 from a clean checkout, with the locked limits beside it so that `lock` is judged, has not been made, so `runs/release_1.1.rst` does not exist.
 - A host write to an offset from 0x100 to 0xFFF acts on the register at the same offset below 0x100 (`CTRL`, `START_PC`, the ring registers), and the config registers among them take it while the sequencer runs without an ERROR. The interface specification says that unlisted offsets ignore writes. This was found by reading the release 1.0 RTL for release 1.1; no test covers it and it is not fixed. `SAT_FLAGS` itself decodes the full offset.
 - The `core_clk` spread with the SRAM clock pins stays over the plan's 60 ps target (inside the 80 ps limit), because the SRAMs are clocked early as useful skew (`runs/route_15.rst`).
 - The timing models are up to 17.6 ps pessimistic on the AHB inputs against flat timing in OpenSTA, because the router's timer treats two inputs of a gate on one net as switching together and OpenSTA does not (`doc/handoff.rst`).
