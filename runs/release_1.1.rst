@@ -109,7 +109,7 @@ The functional SS model is again most pessimistic on the AHB hold arcs (``hwdata
 CI
 --
 
-``.ci/run`` (``make ci``) passed on a clean clone of commit ec18dee, a record commit after 3f8f297, with an empty ``HOME``: ``11 passed, 0 failed``, the ``lock`` check of its sign-off function runs among them.
+``.ci/run`` (``make ci``) passed on clean clones of commits ec18dee and 406da28, record commits after 3f8f297, with an empty ``HOME``: ``11 passed, 0 failed`` each time, the ``lock`` check of its sign-off function runs among them.
 
 Not checked
 -----------
