@@ -25,3 +25,8 @@ eqcheck: equivalence
 # Procs over the router's own commands, sourced by every layout stage
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 TOOL_FILES += tools/layout_hooks.tcl
+
+# Equivalence of two gate netlists, register by register
+EQUIV_NETLISTS_RUN = sh tools/eqcheck_netlists.sh
+COUNTEREXAMPLE_RUN = python3 tools/equiv_counterexample.py
+TOOL_FILES_ECO12 := tools/eqcheck_netlists.sh tools/equiv_counterexample.py
