@@ -233,3 +233,83 @@ The saturation flags of release 1.1 were reviewed from the requirements, the spe
      - A core reset in mid-run, a read in the first cycle after it, and ``hresetn`` alone.
      - The flags are core registers with a reset and have no ``hclk`` state.
      - bench run ``sat_flags``
+
+Release 1.2 review
+------------------
+
+The register window decode of release 1.2 was reviewed before its RTL patch, from the requirements, the interface specification (Registers, Register window decode, Revisions, Host accesses, Resets) and the release 1.2 ECO plan. We worked the cases through the release 1.0 register block with the release 1.1 patch applied, the host bridge, the AHB slave and the release 1.1 netlists, and through the ECO flow and sign-off of release 1.1. Items W1 to W5 are the findings, and K1 to K8 the cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - moderate (specification)
+     - Release 1.1, sequencer halted: a write of 0x0000_0155 at 0x140 leaves ``AGU_BASE[0]`` at 0, a write of 0x0000_FFFF at 0x1A0 leaves ``SAT_FLAGS`` set, and a write of 0x1234 at 0x1C0 leaves ``SREG[0]`` at 0. The specification (Register window decode) says that in releases 1.0 and 1.1 a write at 0x100k + r acted as a write at r, so a bench written from it expects all three to change. The generator, scalar register and flag-clear decodes of those releases already required ``haddr[11:8]`` = 0. Only ``CTRL``, ``START_PC``, ``IN_BASE``, ``IN_LEN``, ``IN_HIST``, ``OUT_BASE``, ``OUT_LEN`` and ``PERF_CLEAR`` were reached at an alias, and only those six config registers took a write there while running.
+     - The paragraph lists the offsets that aliased and says that the others had no effect. Note that bench cases at aliases of the generators, the scalar registers and ``SAT_FLAGS`` pass on release 1.1 as well, so they can't kill a design that lacks the new term.
+     - bench case decode: halted, write 0x55 at 0x10C, 0x3FF at 0x320 and 0xF at 0x124, then 0x2 (HALT) at 0x104 while running, 0x1 at 0x19C with non-zero counters, each read back at its listed offset unchanged (all fail on release 1.1); the same case run on the release 1.1 sources for the aliases at 0x140, 0x1A0 and 0x1C0
+   * - W2
+     - serious (plan, sign-off)
+     - The bound on nets rerouted is to be about 5.8 for each touched net, the figure of ``eco_03`` (3,101 for 532). Applied to ``eco_03`` itself it gives 532 x 5.8 = 3,086, below that run's own 3,101, so a route as good as the 1.1 mean fails. The 1.2 edit lies where the 1.1 moves gathered, because the register block's logic stands at x = 64 to 96 um in the logic band beside the SRAM pin edges. Note also that 5.8 is not the moves per touched net that ``eco_04`` measured (2,377 untouched nets moved by the route of 532, about 4.5). It is the whole figure over the touched nets, so it also holds the touched, added and removed nets and the 142 nets that the clear and repair stages moved.
+     - The derivation states the rule exactly: which touched count (the netlist stage's list), the factor taken from the worst 1.1 run that placed cells in the band (``eco_04h``: 3,150 changed nets after its route stage alone, plus 283 added and removed nets, is 6.5 per touched net), and a separate allowance for the clear and repair stages, with margin. Taken, with the added, removed and touched nets counted apart and 5.39 moves for each net routed from ``eco_04h`` (``doc/eco_1.2.rst``, Sign-off).
+     - sign-off frozen check of the 1.2 configuration (goal ``nets_rerouted``), with the derivation in the run record before the route
+   * - W3
+     - moderate (plan, sign-off)
+     - The bounds follow whatever edit the transfer makes. If the point search falls back to copying cones, the plan's own estimate is about 420 gates onto 320 register inputs, so at least 420 new nets and a bound of at least 420 x 5.8 = 2,436 nets rerouted, three quarters of the whole 1.1 figure, for a change of one term. A single point on the strobe (one gate, its output net and about two reused inputs) gives a bound near 20. A goal derived from the edit can't reject an edit that is larger than the change needs, and the transfer can be run again with other options before the bound is written.
+     - Taken in part. The bounds are derived from the edit that the search makes, before the route, as the release procedure asks, and the plan states that edit's size beforehand: the search stops the flow above 100 copied cells, and a larger edit goes back to the plan. Synthesis spreads ``register_write`` over several decode gates, so no single point exists (``runs/eco_05.rst``).
+     - cone transfer summary compared with the derivation, sign-off frozen check of the 1.2 configuration
+   * - W4
+     - low (plan, flow)
+     - The point search, the reuse of routed nets by equal simulated value and the search's own final check all use the same 131,072 patterns (seed 11), so the final check can't fail on a difference that those patterns never excite. For a write at an alias of ``PERF_CLEAR`` (0x19C to 0xF9C), drawn as the search draws, only 5 to 7 patterns excite it (20 seeds counted, flops read at Q or QN). A net that matches on those patterns alone would be reused, and the plan finds that only with the sign-off's equivalence after route, repair, fill and GDS.
+     - The netlist stage's output is proven equal to the patched synthesized netlist with the equivalence checker before placement, as CI does for the flow's last netlist. On the first edit it found a real difference: a write at ``PERF_CLEAR`` (0x09C) while the sequencer runs no longer cleared the counters. The counterexample now joins the search's patterns (``runs/eco_05.rst``).
+     - equivalence of the 1.2 netlist stage's database netlist with the patched synthesized netlist; sign-off ``equiv`` and ``rtl`` of the 1.2 configuration
+   * - W5
+     - low (plan)
+     - The revision change is a second edit. In release 1.1 response bit 8 is ``id_response ? 0 : rsp_rdata[8]``, and in 1.2 it becomes ``id_response | rsp_rdata[8]``, a separate cone into the host bridge's ``response_rdata[8]``, not part of the one term on ``register_write``. The bound derivation and the count of points must include it.
+     - The plan names both edits and counts the second one's cells and nets in the bounds.
+     - bench case decode: read ``ID`` gives 0x5244_0308 and a read at 0x100 right after it gives 0; sign-off frozen check
+   * - K1
+     - no fault
+     - Writes at listed offsets, for example 0x0000_0012 at ``START_PC`` (0x00C) while running.
+     - ``config_write`` already needs ``haddr[11:8]`` = 0, so the new term changes nothing where that holds. The write still gets ERROR and no effect.
+     - bench case decode
+   * - K2
+     - no fault
+     - Holes at 0x014 to 0x01C, 0x03C and 0x0A4 to 0x0BC, read and written with 0xFFFF_FFFF, halted and running.
+     - No decode matches them in any release. They read 0 and a write gets OKAY. The write loads ``agu_host_value``, ``sreg_host_index`` and ``sreg_host_wdata``, which act only with a generator or scalar-register pulse, so nothing is seen at the ports.
+     - bench case decode
+   * - K3
+     - no fault
+     - Reads at 0x100, 0x1A0 and 0xFFC in release 1.1, each right after a read of ``ID`` or ``SAT_FLAGS`` with flags set.
+     - ``register_data``, ``sat_response`` and ``id_response`` all need ``haddr[11:8]`` = 0, and each register request reloads them, so every read at 0x100 to 0xFFF returns 0, as the plan says.
+     - bench case decode
+   * - K4
+     - no fault
+     - With the planned term: START at 0x104, HALT at 0x804, STEP and RESUME at 0xF04, ``PERF_CLEAR`` at 0x19C, ring restarts at 0x120, 0x124, 0x130 and 0x134, ``SAT_FLAGS`` clear at 0x1A0, generator and scalar-register writes at 0x14C and 0x1C0.
+     - Every pulse, the counter clear and the flag clear (including the one from a taken START) are built from ``register_write``, so none remains at an alias.
+     - bench case decode
+   * - K5
+     - no fault
+     - A write of 0x1 at 0x104 in the first cycle after ``core_rst_n`` ends, and in the first ``hclk`` cycle after ``hresetn`` ends.
+     - ``req_valid`` is a one-cycle pulse from the bridge and ``req_addr`` is loaded at the accept, so the new term adds no state. The access is served as at any other time, with OKAY and no effect.
+     - bench runs ``reset_core`` and ``reset_ahb`` with an aliased write as the first access
+   * - K6
+     - no fault
+     - Window edges: a write at 0xFFC (the alias of ``SREG[15]``) and a write at 0x1000.
+     - 0xFFC is unlisted and already had no effect in release 1.1. 0x1000 is quarter 0 of control-store word 0 and only fills the staging word.
+     - bench case decode, bench run ``host``
+   * - K7
+     - no fault
+     - Timing, hold, scan and clock tree of the new gate.
+     - The gate lengthens paths from the request flops, so hold at FF can only improve. No register-block endpoint is among the worst setup paths of the 1.1 fill stage. No flop is added, and the register block has no clock gates, so the chains and the clock tree stay as they are.
+     - sign-off timing and clocks of the 1.2 configuration, scan shift check on the 1.2 netlist
+   * - K8
+     - no fault
+     - Rebuild of releases 1.0 and 1.1 with the release 1.2 make include in place.
+     - The include defines only new names and targets, so the recipes of both releases expand as before.
+     - both layouts rebuilt as the same files in the release run

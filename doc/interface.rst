@@ -114,7 +114,7 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
      - ``ID``
      - RO
      - see text
-     - ``{8'h52, 8'h44, REVISION, LANES[7:0]}``, 0x5244_0208 for 8 lanes; ``REVISION`` is 0x01 in release 1.0 and 0x02 in release 1.1
+     - ``{8'h52, 8'h44, REVISION, LANES[7:0]}``, 0x5244_0308 for 8 lanes in release 1.2; ``REVISION`` is given for each release under Revisions
    * - 0x004
      - ``CTRL``
      - WO
@@ -242,6 +242,37 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
      - [15:0] scalar register ``n`` (0 to 15)
 
 The counters are 32 bits and wrap. START also clears them. A cycle in which the word at issue is held counts under exactly one cause, in the order of the table (VWR, split, input ring, output ring), and not under PERF_CYCLES alone.
+
+Register window decode
+~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer that reaches the register window has ``haddr[16:12]`` = 0, ``hsize`` = 2 and ``haddr[1:0]`` = 0 (any other size or alignment gets ERROR, as under Host accesses). Its offset is ``haddr[11:0]``, and the decode uses every bit of it:
+
+- An offset is *listed* when it equals one offset of the register table exactly. Every listed offset lies from 0x000 to 0x0FF, so no offset with ``haddr[11:8]`` other than 0 is listed, and no register is seen at more than one offset.
+- All other offsets of the window are *unlisted*: 0x014 to 0x01C, 0x03C, 0x0A4 to 0x0BC, and the whole of 0x100 to 0xFFF. A read at an unlisted offset returns 0 and a write there changes nothing: no register, flag, counter or pulse (START, HALT, STEP, RESUME, the ring restarts, a scalar register or address generator load, the counter clear, a flag clear). Both get OKAY, whatever the state of the sequencer; a write at an unlisted offset while the sequencer runs is not an ERROR.
+- At a listed offset, a read returns the register (0 for the write-only ``CTRL`` and ``PERF_CLEAR``), and a write acts as the table says: a read-only register ignores it with OKAY; a config register takes it while the sequencer is halted, and answers it with ERROR and no effect while it runs; ``CTRL``, ``PERF_CLEAR`` and ``SAT_FLAGS`` act on it in either state with OKAY.
+
+Releases 1.0 and 1.1 decoded ``haddr[11:8]`` for reads but only in part for writes. A write at offset ``0x100k + r`` (``k`` from 1 to 15) acted as a write at ``r`` when ``r`` was ``CTRL``, ``START_PC``, ``IN_BASE``, ``IN_LEN``, ``IN_HIST``, ``OUT_BASE``, ``OUT_LEN`` or ``PERF_CLEAR``, and the six config registers among them took it with OKAY even while the sequencer ran. At the other offsets from 0x100 to 0xFFF a write had no effect, and every read returned 0. Release 1.2 decodes the window as above.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - release
+     - ``REVISION``
+     - change seen at the ports
+   * - 1.0
+     - 0x01
+     - first release
+   * - 1.1
+     - 0x02
+     - ``SAT_FLAGS`` at 0x0A0
+   * - 1.2
+     - 0x03
+     - offsets 0x100 to 0xFFF are unlisted: they read 0 and ignore writes with OKAY (Register window decode)
 
 Sequencer control
 -----------------
@@ -566,7 +597,7 @@ Every access is completed with an AHB response. Wait states are inserted while a
    * - access
      - response and effect
    * - register read or write
-     - OKAY, or ERROR for a config register written while running
+     - OKAY, or ERROR for a config register written at its listed offset while running (Register window decode)
    * - control store or scratchpad read
      - OKAY with the data if halted, else ERROR and no effect
    * - write to quarter 0, 1 or 2 of a control-store or scratchpad word
