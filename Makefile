@@ -4,6 +4,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco12/eco12.mk
 .DEFAULT_GOAL := all
 
 TOP := rawang_dsp

@@ -11,6 +11,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("port")
     parser.add_argument("output")
+    parser.add_argument("--keep-as-wire", action="store_true",
+                        help="keep the port's drivers, with the port made an internal wire")
     args = parser.parse_args()
 
     port = re.escape(args.port)
@@ -25,6 +27,14 @@ def main():
         sys.exit(f"{args.netlist}: no port {args.port}")
     kept = ",\n    ".join(name for name in ports if name != args.port)
     text = text[:header.start(1)] + kept + text[header.end(1):]
+
+    if args.keep_as_wire:
+        text, declarations = re.subn(rf"^(\s*)output(\s+(\[[^\]]*\]\s*)?{port}\s*;)", r"\1wire\2", text, flags=re.M)
+        if declarations != 1:
+            sys.exit(f"{args.netlist}: {declarations} declarations of {args.port}")
+        with open(args.output, "w") as target:
+            target.write(text)
+        return
 
     text, declarations = re.subn(rf"^\s*output\s+(\[[^\]]*\]\s*)?{port}\s*;\n", "", text, flags=re.M)
     text, assigns = re.subn(rf"^\s*assign\s+{port}(\[\d+\])?\s*=.*;\n", "", text, flags=re.M)
