@@ -148,8 +148,10 @@ SIGNOFF_JOBS ?= 4
 # --record on the first whole run of a layout writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# The release layout and the release 1.1 ECO on it, each to its own sign-off and checks
-signoff: signoff-base signoff-eco
+# Releases 1.0, 1.1 and 1.2, each to its own sign-off and checks, with sign-offs beside the
+# layouts still building
+signoff:
+	scripts/signoff_releases.sh
 
 signoff-base: gds
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
@@ -240,7 +242,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	scripts/ci_steps.sh model-test unit signoff-function eco-function ci-flow equivalence early check-scan check-reset check-rules \
+	scripts/ci_steps.sh model-test unit signoff-function eco12-function ci-flow equivalence early check-scan check-reset check-rules \
 	    checks-bad
 
 clean-flow:

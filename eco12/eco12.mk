@@ -118,3 +118,22 @@ eco12-layout: eco12-gds
 eco12-frozen-config: eco12-netlist
 	python3 eco12/frozen.py --swept $(ECO12_DIR)/swept.txt --start $(ECO_DIR)/final.def --out $(ECO12_DIR)/frozen.toml
 	diff $(ECO12_DIR)/frozen.toml signoff/rawang_dsp_eco12.frozen.toml
+
+# Sign-off of the 1.2 layout, then the project's own checks on its netlist, RTL and database
+.PHONY: signoff-eco12
+signoff-eco12: eco12-gds
+	$(PIN) signoff run $(ECO12_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rawang_dsp-eco12; status=$$?; \
+	$(MAKE) --no-print-directory check-scan check-rules-routed check-clock SCAN_NETLIST=$(ECO12_DIR)/final.v \
+	    CHECKS_DIR=build/checks/eco12 CLOCK_DATABASE=$(ECO12_DIR)/final.odb CLOCK_SPEF=$(ECO12_DIR)/final.spef \
+	    ROUTED_DATABASE=$(ECO12_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-reset DESIGN=$(ECO12_SRC)/design.json CHECKS_DIR=build/checks/eco12 || status=1; \
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(ECO12_DIR)/final.def --legal || status=1; \
+	$(MAKE) --no-print-directory eco12-frozen-config || status=1; \
+	exit $$status
+
+# The layout of release 1.2 with the cells that its ECO added marked
+.PHONY: eco12-picture
+eco12-picture:
+	cat $(ECO12_DIR)/added.txt $(ECO12_DIR)/repaired.txt > $(ECO12_DIR)/all_added.txt
+	$(PIN) $(PYTHON_EXE) scripts/floorplan_picture.py --def $(ECO12_DIR)/final.def --lef $(LAYOUT_LEF) \
+	    --mark $(ECO12_DIR)/all_added.txt --mark-title "cells added by the release 1.2 ECO" --out doc/images/eco_1.2.png

@@ -8,8 +8,8 @@ HANDOFF_MODES = func shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)-%))
 
 # Layout and mode constraints as the sign-off configuration names them. The views of the
-# current release come from the release 1.1 ECO's layout.
-HANDOFF_SIGNOFF_CONFIG ?= $(ECO_CONFIG)
+# current release come from the release 1.2 ECO's layout.
+HANDOFF_SIGNOFF_CONFIG ?= $(ECO12_CONFIG)
 HANDOFF_CONFIG = python3 scripts/signoff_config.py $(HANDOFF_SIGNOFF_CONFIG) $(1)
 HANDOFF_DEF ?= $(shell $(call HANDOFF_CONFIG,files.def))
 HANDOFF_GDS ?= $(shell $(call HANDOFF_CONFIG,files.gds))
@@ -17,7 +17,7 @@ HANDOFF_SDC = $(shell $(call HANDOFF_CONFIG,sdc.$(1)))
 
 # The views wait for the flow's GDS. Views of another layout can be made without running
 # the flow, for example: make handoff HANDOFF_FLOW= HANDOFF_DEF=build/flow/9_route.def
-HANDOFF_FLOW ?= eco-gds
+HANDOFF_FLOW ?= eco12-gds
 
 HANDOFF_INPUTS = $(HANDOFF_DEF) flow/settings.tcl flow/setup.tcl $(TOOL_FILES)
 HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)'

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Rebuilds the layouts of releases 1.0, 1.1 and 1.2 and runs each to its sign-off and own checks.
+# The layouts build one after another on the layout cores, since each ECO starts from the layout
+# before it. Each sign-off starts as soon as its layout is ready, on cores of its own, beside the
+# layouts still building. SIGNOFF_FLAGS goes to every sign-off, SIGNOFF_FLAGS_ECO12 to release
+# 1.2's alone (--record on its first whole run).
+set -u
+cd "$(dirname "$0")/.."
+
+layout_cpus=${LAYOUT_CPUS:-0-7}
+threads=${THREADS:-8}
+logs=build/signoff/logs
+mkdir -p "$logs"
+start=$(date +%s)
+
+elapsed() {
+    local seconds=$(( $(date +%s) - start ))
+    printf '%d h %02d min' $(( seconds / 3600 )) $(( seconds % 3600 / 60 ))
+}
+
+layout() {
+    echo "=== $1 from $(elapsed)"
+    make --no-print-directory "$1" CPUS="$layout_cpus" THREADS="$threads" > "$logs/$1.log" 2>&1 \
+        || { tail -n 30 "$logs/$1.log"; echo "=== $1 FAILED at $(elapsed)"; return 1; }
+    echo "=== $1 done at $(elapsed)"
+}
+
+signoff() {
+    local target=$1 cpus=$2 jobs=$3 flags=$4
+    echo "=== $target on CPUs $cpus from $(elapsed)"
+    make --no-print-directory "$target" CPUS="$cpus" THREADS="$threads" SIGNOFF_JOBS="$jobs" \
+        SIGNOFF_FLAGS="$flags" > "$logs/$target.log" 2>&1
+    local status=$?
+    echo "=== $target ended with status $status at $(elapsed)"
+    return $status
+}
+
+layout gds || exit 1
+signoff signoff-base "${BASE_CPUS:-8-11}" 4 "${SIGNOFF_FLAGS:-}" & base=$!
+if layout eco-gds; then
+    signoff signoff-eco "${ECO_CPUS:-12-14}" 3 "${SIGNOFF_FLAGS:-}" & eco=$!
+else
+    eco=
+fi
+if [ -n "$eco" ] && layout eco12-gds; then
+    signoff signoff-eco12 "$layout_cpus" 6 "${SIGNOFF_FLAGS_ECO12:-${SIGNOFF_FLAGS:-}}" & eco12=$!
+else
+    eco12=
+fi
+
+status=0
+wait $base || status=1
+if [ -n "$eco" ]; then wait $eco || status=1; else status=1; fi
+if [ -n "$eco12" ]; then wait $eco12 || status=1; else status=1; fi
+for target in signoff-base signoff-eco signoff-eco12; do
+    [ -f "$logs/$target.log" ] && grep -E '^SIGNOFF |^PASS |^FAIL |floorplan and scan targets' "$logs/$target.log"
+done
+echo "=== all done in $(elapsed), status $status"
+exit $status
