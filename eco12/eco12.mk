@@ -137,3 +137,8 @@ eco12-picture:
 	cat $(ECO12_DIR)/added.txt $(ECO12_DIR)/repaired.txt > $(ECO12_DIR)/all_added.txt
 	$(PIN) $(PYTHON_EXE) scripts/floorplan_picture.py --def $(ECO12_DIR)/final.def --lef $(LAYOUT_LEF) \
 	    --mark $(ECO12_DIR)/all_added.txt --mark-title "cells added by the release 1.2 ECO" --out doc/images/eco_1.2.png
+
+# Hand mutants of the new write decode, which the drawn mutants of the sign-off may miss
+.PHONY: eco12-decode-mutants
+eco12-decode-mutants: eco12-src
+	$(PIN) scripts/decode_mutants.sh
