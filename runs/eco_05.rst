@@ -79,3 +79,89 @@ The goals of ``signoff/rawang_dsp_eco12.toml`` were derived from these figures b
      -
 
 Cells moved and cells resized are bound at 0. No flop is added, so the scan chains and the clock tree keep their cells, and the ``[frozen]`` table excepts only the 49 swept gates, written by ``eco12/frozen.py``.
+
+Route and results
+-----------------
+
+The place stage put the 53 cells on swept sites and free sites beside the register block, mostly at x = 55 to 72 um, y = 100 to 150 um, west of slice 0's bank 1 (``doc/images/eco_1.2.png``), and replaced 163 filler cells. No flop was added, so the scan chains and the clock tree were left alone. The route stage routed the 135 touched nets again (53 new and 82 existing ones), as the derivation assumed, in 7 minutes and left 3 markers (2 shorts on M4, 1 on M2). The clear stage mended them in two rounds of 6 and 4 nets in 17 minutes, and the repair stage added 3 buffers for 29 pins over their slew or load limits.
+
+Nets rerouted, counted by ``scripts/route_changes.py`` against ``eco_03``'s ``final.def`` at each stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - after
+     - changed
+     - added, removed
+     - all
+   * - route
+     - 1,074
+     - 53, 49
+     - 1,176
+   * - clear
+     - 1,382
+     - 53, 49
+     - 1,484
+   * - repair and fill (``final.def``)
+     - 1,429
+     - 56, 49
+     - **1,534**
+
+So the goal on nets rerouted misses its bound of 1,124. The route moves 992 untouched nets for 135 routed, 7.3 for each where ``eco_04h`` had 5.39, and the clear stage moves 308 more while it mends 3 markers, against 142 in ``eco_03``. The moved statements gather at x = 72 to 80 um and y = 104 to 144 um (25,062 of 40,469), which is where slice 0's supply strap column crosses the logic band beside the pin edge of bank 1, between the new cells and the config registers that they drive. The goal stands in ``signoff/pending``. Holding the untouched nets as special wires while the touched nets are routed, and splicing the result back, was not tried.
+
+Figures from the fill stage's reports, in the router's timer with both corners loaded, and from ``make timing-record`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - eco_03 (release 1.1)
+     - eco_05 (release 1.2)
+   * - cells (fill and taps excluded)
+     - 45,111
+     - 45,118
+   * - cells added: copied, repair; cells swept
+     - 251, 18; 32
+     - 53, 3; 49
+   * - cell area (um2)
+     - 7,419.3
+     - 7,419.9
+   * - setup at SS, worst (ps)
+     - +14.2
+     - +14.5
+   * - hold at FF, worst (ps)
+     - +6.5
+     - +7.2
+   * - ``core_clk`` insertion at the registers, SS (ps)
+     - 294.3 to 338.5, mean 319.2
+     - 294.3 to 338.5, mean 319.3
+   * - skew at the registers, with the SRAM pins (ps)
+     - 44.2, 72.2
+     - 44.2, 72.2
+   * - router markers, pins over limits
+     - 0, 0
+     - 0, 0
+
+The worst setup paths are still the lanes' event flops (+14.5 ps); next come the new counter clear gates, from ``req_addr[2]`` to ``perf_count[45]`` (+18.3 ps). The worst hold paths at FF are the release 1.1 scan hops into ``sat_response`` (+7.2 ps), which the edit did not touch.
+
+The stage logs gave ``final.def`` MD5 ``29011b683eecf2ffd6ccbec288954bec`` and GDS ``00af2333dfd264988b9a925bbad7b87b``. The same run rebuilt release 1.0 and 1.1 first, since a changed make include touched every stage's inputs, and both came out as the recorded files (``4e4be8aa...`` and ``efc75df5...``).
+
+Bench
+-----
+
+``make eco12-function`` passed on the patched copy: the model's 22 tests, and ``lock``, ``design``, ``bench`` (16 of 16), ``coverage`` and ``mutants`` of the sign-off. The drawn mutants hit no bit of the new decode term, so ``make eco12-decode-mutants`` (``scripts/decode_mutants.sh``) runs the bench on four hand mutants of it. With the term removed, which is the release 1.1 decode with the new revision, the ``host`` run fails on the decode case::
+
+    fail run/test=host,then=decode,cases=cases: BENCH FAIL, after: 16527.368 ns ERROR host.hex word 218,
+    read 0x00010 (PC): expected 0x00000004 under mask 0xffffffff, seen 0x00000006
+
+which is the PC read after a START written at 0x104 (the first version of the case). The same case failed in the same way on the release 1.1 RTL itself, with the case written at revision 0x02 in a scratch copy. The mutants without address bit 8 or bit 11 were caught too, but the one that ignores bits 9 and 10 survived, since the case's only pages with bit 9 or 10 alone fell on registers whose alias shows nothing. The case then got the four single-bit pages 0x1, 0x2, 0x4 and 0x8 and the page 0xF for every listed register, with a sixth page that moves through the other ten, and all four mutants are caught::
+
+    PASS unmutated copy: the bench passes
+    PASS mutant 1 (term removed): caught, 1 runs fail, first: ... ERROR host.hex word 224, read 0x00010 (PC): expected 0x00000004 ..., seen 0x00000006
+    PASS mutant 2 (bit 8 left out): caught, 1 runs fail, first: ... ERROR host.hex word 224, read 0x00010 (PC) ...
+    PASS mutant 3 (bit 11 left out): caught, 1 runs fail, first: ... ERROR host.hex word 329, read 0x00010 (PC) ...
+    PASS mutant 4 (bits 9 and 10 left out): caught, 1 runs fail, first: ... ERROR host.hex word 259, read 0x00010 (PC) ...
+
+The failing writes are START at 0x104, 0x104, 0x804 and 0x204. The ``host`` run with the decode case takes 5.6 s of the bench's 40 s.
