@@ -239,4 +239,21 @@ The checks added for release 1.0 are seen to fail as well:
    * - ``route_changes_truncated.def``
      - A DEF whose ``NETS`` section has no end. ``scripts/route_changes.py``, which counts the nets whose wiring an ECO changed (``runs/eco_04.rst``), stops with ``no complete NETS section`` and exit 1 instead of a count. It is run by hand; no make target calls it.
 
+The release 1.2 ECO brings three more checks of its own, each seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check (target)
+     - what it reported on a bad input
+   * - equivalence of the edited netlist with the patched synthesized netlist (``eco12-equiv``)
+     - The point search's first edit, which had reused a routed net that matched on every random pattern. The check found 224 performance counter bits different, for a write at ``PERF_CLEAR`` while the sequencer runs, and stopped the flow before placement (``runs/eco_05.rst``).
+   * - hand mutants of the write decode (``eco12-decode-mutants``)
+     - The first version of the decode case. The mutant that ignores address bits 9 and 10 survived, and ``scripts/decode_mutants.sh`` printed ``FAIL mutant 4 (bits 9 and 10 left out): survived`` and exited 1. The case was then made stronger.
+   * - the point search's cell ceiling (``--max-cells`` of ``scripts/eco_rectify.py``)
+     - The release 1.2 search run by hand with a ceiling of 10 cells in place of 100. It stops with ``eco_rectify: 53 cells copied, more than 10`` and exit 1 before it writes any edit.
+
+The point search also simulates its edited netlist again and fails unless every register input then matches the patched netlist. That self-check has not been seen to fail, since it uses the same patterns as the search; the equivalence stage is the check that counts.
+
 The reset patch applies to the current ``stream_out.sv``. It has to be renewed when that part of the file changes, and the target then fails on the patch, not on the check.
