@@ -43,3 +43,4 @@ eco_04g,route,,,,,3136,,,trial: eco_04f with moved nets given back their wires; 
 eco_04h,route,,,,,83,,,trial on eco_03: new cells kept out of the band x 64 to 96 um; 3150 nets of release 1.0 changed (runs/eco_04.rst)
 release_1.1,signoff,30.4,0.0,5.0,,0,7419.3,45111,make signoff and make handoff from a clean checkout of 3f8f297 with the lock beside it: SIGNOFF PASS rawang_dsp and SIGNOFF OPEN rawang_dsp-eco on nets rerouted (3101 of at most 1100); layouts rebuilt as the same files; own and hand-off checks pass (runs/release_1.1.rst)
 eco_05,gds,14.5,0.0,7.2,,0,7419.9,45118,release 1.2 ECO on eco_03: point search of 44 points and 53 copied cells (second search after an equivalence counterexample); route of 135 touched nets left 3 markers and the clear stage mended them; repair added 3 cells; 1534 nets rerouted against the bound of 1124 (runs/eco_05.rst)
+eco_06,route,,,,,233,,,trial on eco_05: untouched nets near the touched ones held as obstructions; 11 pins without access, then with nets beside new cells free 233 violations and the router stalled in its rule check; stopped (runs/eco_06.rst)
