@@ -281,10 +281,12 @@ def main():
         difference |= routed_values[compared[key]] ^ patched_values[patched_sinks[key]]
 
     # Candidate points and replacements, inside the cones of the changed inputs
-    routed_cone = [net for net in fan_in(routed, [compared[key] for key in changed])
-                   if net in routed.driver and not routed.is_state(routed.driver[net][0])]
-    patched_cone = [net for net in fan_in(patched, [patched_sinks[key] for key in changed])
-                    if not net.startswith("1'b")]
+    # Sorted, since the order breaks ties between equal candidates and a set's order changes from
+    # one run to the next
+    routed_cone = sorted(net for net in fan_in(routed, [compared[key] for key in changed])
+                         if net in routed.driver and not routed.is_state(routed.driver[net][0]))
+    patched_cone = sorted(net for net in fan_in(patched, [patched_sinks[key] for key in changed])
+                          if not net.startswith("1'b"))
     print(f"eco_rectify: {len(routed_cone)} candidate points, {len(patched_cone)} candidate nets", flush=True)
 
     order = Order(routed)
