@@ -165,3 +165,8 @@ which is the PC read after a START written at 0x104 (the first version of the ca
     PASS mutant 4 (bits 9 and 10 left out): caught, 1 runs fail, first: ... ERROR host.hex word 259, read 0x00010 (PC) ...
 
 The failing writes are START at 0x104, 0x104, 0x804 and 0x204. The ``host`` run with the decode case takes 5.6 s of the bench's 40 s.
+
+Not reproducible
+----------------
+
+The release run of commit cd54222 (``runs/release_1.2.rst``) rebuilt releases 1.0 and 1.1 as the same files, but not this layout: its point search chose the same 44 points with the same counts (53 cells copied, 110 loads moved, 49 swept, 135 nets routed again) and passed the equivalence stage, but created the cells in another order and reused other nets of equal value, so its route differed (``final.def`` MD5 ``712f7c3cfbcdafe6d266411ebc596337``, 1,472 nets rerouted, setup +13.9 ps and hold +6.7 ps in the fill stage's timer). The search took its candidates from Python sets, whose order follows the string hashing that Python seeds anew in each run, and that order breaks ties. It now sorts them, and two runs with different hash seeds give the same edit. That edit differs from both earlier ones, so ``eco_05`` is not the layout of release 1.2; ``eco_07`` (``runs/eco_07.rst``) is.
