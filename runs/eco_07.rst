@@ -64,4 +64,7 @@ So nets rerouted misses its bound of 1,124 again, by more than ``eco_05`` (1,534
 
 ``final.def`` MD5 ``50be3282f6ea768ab4221dec583d3229``, GDS ``001a553c3566992f5fdd45892ab801a7``. The layout has been built once; a second build that shows the same checksums is the release run's to make.
 
-SIGNOFF_10
+Sign-off
+--------
+
+The whole sign-off ``signoff_10`` (``runs/signoff_10.rst``) ended ``SIGNOFF OPEN rawang_dsp-eco12 (not signed off): 28 passed; open: goals``, with every check of the block passing in both modes at every corner (setup +31.4 ps at SS, hold +4.98 ps at FF) and every own check passing. Of the goals only nets rerouted fails (1,665 of at most 1,124).
