@@ -51,6 +51,6 @@ Pending and known gaps
 - ``rawang_dsp-eco:goals:nets_rerouted``: 3,101 nets rerouted against the bound of 1,100. The bound was set before the route at twice the touched count, and the router moves sound wires of untouched nets to make way, most of all in the logic band beside the SRAM pin edges of slices 0 and 1, through which the new nets run between the lanes and the register block (``runs/eco_03.rst``). Eight trials of the route and placement (``runs/eco_04.rst``) found none within the bound; given their old wires back, the moved nets meet the new wires in nearly 2,000 markers, so the moves are needed.
 - The release run (``runs/release_1.1.rst``) gave ``SIGNOFF OPEN`` for the ECO configuration on the goal above; everything else in it passed.
 - The worst setup paths now end at the new event flops of the lanes (+30.4 ps), and the worst hold paths at FF are new scan hops into the response flops (+5.0 ps, 2.9 ps less than release 1.0's worst) (``runs/signoff_09.rst``).
-- A host write to an offset from 0x100 to 0xFFF acts on the release 1.0 register at the same offset below 0x100, against the interface specification; found by reading the RTL and not fixed in release 1.1. Release 1.2 fixes it (`doc/release_1.2.rst`).
+- A host write to an offset from 0x100 to 0xFFF acts on the release 1.0 register at the same offset below 0x100, against the interface specification; found by reading the RTL and not fixed in release 1.1. Release 1.2 fixes it (``doc/release_1.2.rst``).
 - The saturation flags' bench gaps: timing at one phase of ``hclk``, the same-cycle rule resting on equal crossing latency for writes and reads, and the 4-lane flags checked by the model and the generated case only.
 - Release 1.0's gaps stand (``doc/release_1.0.rst``).
