@@ -34,7 +34,7 @@ Sign-off
 
 ``signoff_10`` ran the whole sign-off of ``signoff/rawang_dsp_eco12.toml`` on ``eco_07`` and ended ``SIGNOFF OPEN rawang_dsp-eco12 (not signed off): 28 passed; open: goals`` (``runs/signoff_10.rst``). Every check of the block passed in both modes at every corner: setup at SS +31.4 ps, hold at FF +4.98 ps, shift setup +750.8 ps, and the frozen layout kept its ports, pins, pin order, outline, placement, clock tree, M8 and M9 apart from the 49 swept gates that ``[frozen]`` lists. The goals cells moved (0), cells resized (0), cells added (56 of at most 83) and cells removed (49 of at most 49) hold; nets rerouted (1,665 of at most 1,124) does not. The project's own checks on the 1.2 layout: scan shift through all 16 chains of its netlist, the four-state reset of the patched RTL, the three manufacturability rules with no exception, the ``core_clk`` tree (338.6 ps latest sink, 72.2 ps spread) and the SLVT share (9.8%), and the floorplan with the placement legal, all pass. The throughput run gives 0.9697 SIMD operations per cycle.
 
-Release 1.0's layout was rebuilt exactly in the release run of commit cd54222 and signed off again there (``SIGNOFF PASS rawang_dsp: 29 passed``, ``runs/release_1.2.rst``). Release 1.1's layout was rebuilt exactly in the same run. Its sign-off there had not ended when this record was written.
+Release 1.0's layout was rebuilt exactly in the release run of commit cd54222 and signed off again there (``SIGNOFF PASS rawang_dsp: 29 passed``, ``runs/release_1.2.rst``). Release 1.1's layout was rebuilt exactly in the same run. Its sign-off there ended ``SIGNOFF OPEN rawang_dsp-eco: 29 passed; open: goals`` on its own pending goal, as recorded for release 1.1.
 
 Views
 -----
@@ -45,7 +45,7 @@ Pending and known gaps
 ----------------------
 
 - ``rawang_dsp-eco12:goals:nets_rerouted``: 1,665 nets rerouted against the bound of 1,124 that was derived before the route (``runs/eco_05.rst``). The route of the 135 touched nets moves about 1,000 untouched neighbours and the clear stage about 250 more, most of them where slice 0's supply strap column crosses the logic band between the register block's new gates and the config registers that they drive. Three draws of the same edit gave 1,472 to 1,665, and holding the neighbours as obstructions left the route unfinished (``runs/eco_06.rst``).
-- The release run of a commit with the deterministic point search has not been made, so no clean checkout has yet shown ``eco_07``'s checksums, and release 1.1's sign-off in that run is recorded in ``runs/release_1.2.rst``.
+- The release run of a commit with the deterministic point search has not been made, so no clean checkout has yet shown ``eco_07``'s checksums (``runs/release_1.2.rst``).
 - Release 1.1's goal on rerouted nets stays missed (3,101 against 1,100), with its pending row and bound as they were.
 - The decode case writes six pages of every listed register; the model's tests cover every unlisted offset. An output-ring restart by a same-value write at an alias would not be seen, since ``OUT_COUNT`` stays 0 in the case. The decode case is played in the ``host`` run and the second ``hclk`` phase inside ``sat_flags``, because the sign-off allows 12 bench runs and release 1.1 used them all. In a simulation without delays the second phase guards the bench more than the design (``tests/cases/README.rst`` of the patched copy).
 - The point search's own check after its edit uses its own patterns; the equivalence stage before placement is the one that counts.

@@ -57,7 +57,13 @@ Sign-off of release 1.0
 Sign-off of release 1.1
 -----------------------
 
-``signoff run signoff/rawang_dsp_eco.toml`` ran on three cores beside the other runs. It had passed every check it had reached (``lock``, ``design``, ``bench``, ``equiv``, ``slack``, ``clocks``, ``sdc``, ``gatesim`` among them) when this record was written, 2 hours 30 minutes after it started, and had not ended.
+``signoff run signoff/rawang_dsp_eco.toml`` on three cores ended, as in the release run of 1.1, with the one pending goal open::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 3101 (at most 1100)
+    SIGNOFF OPEN rawang_dsp-eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed, and the own checks passed on the 1.1 layout: scan shift through 16 chains of 337 to 596 flops, the manufacturability rules with no exception, the ``core_clk`` tree (338.5 ps, 72.2 ps, SLVT 9.8%), the four-state reset, and the floorplan and scan targets.
 
 Sign-off of release 1.2
 -----------------------
@@ -67,9 +73,9 @@ Stopped three minutes in, with ``lock`` passed, once the 1.2 layout was seen to 
 Hand-off
 --------
 
-``make handoff`` follows ``make signoff`` in this run and had not started when this record was written. The 1.2 views of ``eco_07`` were written and checked in the working tree (``doc/handoff.rst``, Release 1.2).
+``make handoff`` followed ``make signoff`` in this run, on the release 1.2 layout that differed from ``eco_05``, and had not ended when this record was written; its views are not release views. The 1.2 views of ``eco_07`` were written and checked in the working tree (``doc/handoff.rst``, Release 1.2).
 
 Times
 -----
 
-On this machine, with the runs side by side: the release 1.0 flow from synthesis to GDS took 20 minutes, the release 1.1 ECO 24 and the release 1.2 ECO 30 (its clear stage 10), one after another on eight cores. Release 1.0's sign-off took 1 hour 42 minutes on four cores, from 20 minutes in to 2 hours 2 minutes in. The run was slower than the release 1.1 run because its sign-offs had four and three cores in place of six, and other work shared the machine.
+On this machine, with the runs side by side: the release 1.0 flow from synthesis to GDS took 20 minutes, the release 1.1 ECO 24 and the release 1.2 ECO 30 (its clear stage 10), one after another on eight cores. Release 1.0's sign-off and own checks took 1 hour 42 minutes on four cores (ending 2 hours 2 minutes in), and release 1.1's 2 hours 22 minutes on three (ending 3 hours 6 minutes in), so ``make signoff`` took 3 hours 6 minutes in all, without a sign-off of release 1.2. The run was slower than the release 1.1 run because its sign-offs had four and three cores in place of six, and other work shared the machine.

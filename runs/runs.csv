@@ -45,5 +45,5 @@ release_1.1,signoff,30.4,0.0,5.0,,0,7419.3,45111,make signoff and make handoff f
 eco_05,gds,14.5,0.0,7.2,,0,7419.9,45118,release 1.2 ECO on eco_03: point search of 44 points and 53 copied cells (second search after an equivalence counterexample); route of 135 touched nets left 3 markers and the clear stage mended them; repair added 3 cells; 1534 nets rerouted against the bound of 1124 (runs/eco_05.rst)
 eco_06,route,,,,,233,,,trial on eco_05: untouched nets near the touched ones held as obstructions; 11 pins without access, then with nets beside new cells free 233 violations and the router stalled in its rule check; stopped (runs/eco_06.rst)
 eco_07,gds,11.1,0.0,6.5,,0,7419.9,45118,release 1.2 ECO as eco_05 with the point search made deterministic: same edit size; 3 markers after the route cleared in two rounds; repair added 3 cells; 1665 nets rerouted against the bound of 1124 (runs/eco_07.rst)
-release_1.2a,gds,,,,,0,,,make signoff from a clean checkout of cd54222: 1.0 and 1.1 rebuilt as the same files and SIGNOFF PASS for 1.0; 1.2 not rebuilt alike (point search order) and its sign-off stopped (runs/release_1.2.rst)
+release_1.2a,signoff,,,,,0,,,make signoff from a clean checkout of cd54222 with the lock beside it: 1.0 and 1.1 rebuilt as the same files; SIGNOFF PASS rawang_dsp and SIGNOFF OPEN rawang_dsp-eco on its pending goal; 1.2 not rebuilt alike (point search order) and its sign-off stopped; 3 h 06 min (runs/release_1.2.rst)
 signoff_10,signoff,31.4,0.0,5.0,,0,7419.9,45118,whole sign-off of eco_07 with --record: SIGNOFF OPEN 28 passed; goals open on nets rerouted (1665 of at most 1124); own checks pass (runs/signoff_10.rst)

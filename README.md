@@ -42,7 +42,7 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 ## What is open
 
 - Release 1.2 is not signed off. Its ECO goal on rerouted nets fails: 1,534 against the bound of 1,124 that was derived before the route (`runs/eco_05.rst`), and it stands in `signoff/pending`. The edit itself is small (53 copied gates on 44 rectification points, 135 nets routed again), but the router moves 7.3 untouched neighbours for each net that it routes, most of them where slice 0's supply strap column crosses the logic band beside the register block, and its clear stage moves 308 more while it mends 3 markers. Holding the neighbours as obstructions (`runs/eco_06.rst`) stopped the moves but left the route unfinished.
-- No clean checkout has yet rebuilt release 1.2 as `eco_07`'s files. The release run of commit cd54222 rebuilt releases 1.0 and 1.1 exactly and signed off release 1.0, but its point search still broke ties in the order of Python sets and made another 1.2 edit; the search was then made deterministic (commit 8a5bd38), and `make signoff` and `make handoff` from a clean checkout of a commit with that fix remain to be run (`runs/release_1.2.rst`). Release 1.1's sign-off in that run had not ended when it was recorded.
+- No clean checkout has yet rebuilt release 1.2 as `eco_07`'s files. The release run of commit cd54222 rebuilt releases 1.0 and 1.1 exactly and signed off release 1.0, but its point search still broke ties in the order of Python sets and made another 1.2 edit; the search was then made deterministic (commit 8a5bd38), and `make signoff` and `make handoff` from a clean checkout of a commit with that fix remain to be run (`runs/release_1.2.rst`). In that run release 1.1's sign-off ended `SIGNOFF OPEN` on its own pending goal, as recorded for 1.1.
 - Worst hold at FF is +4.98 ps, on release 1.1's scan hop into `u_csr.sat_response[1]`, 7 fs under release 1.1's +4.99 ps because the moved neighbours were extracted again; the edit adds no flop and no scan hop.
 - Release 1.1 is not signed off either, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout.
 - The 1.2 bench checks the decode at six pages of every listed register and the other unlisted offsets at one page each; the model's tests cover every unlisted offset. An output-ring restart by a write of the register's own value at an alias would not be seen, since `OUT_COUNT` stays 0 in the case. The sign-off allows 12 bench runs and release 1.1 used them all, so the decode case is played after `host` in the `host` run, and the second `hclk` phase of the flag timing runs inside `sat_flags`. In a simulation without delays every phase that keeps the clock edges apart gives an access the same core cycle, so the second phase guards the bench more than the design. These and the older gaps are listed in `tests/cases/README.rst` of the patched copy.
