@@ -83,11 +83,23 @@ eco12-place: eco12-equiv
 	    --inputs $(ECO12_DIR)/1_netlist.odb $(ECO_COMMON) flow/scan_order.tcl eco/settings.tcl eco/place.tcl \
 	    --outputs $(ECO12_DIR)/2_place.odb --log $(ECO12_LOGS)/2_place.log -- $(PIN) $(PNR_RUN) eco/place.tcl
 
+# The route of release 1.1 moved about eight untouched nets for each net that it routed. Here
+# the touched nets are routed in a scratch design in which every other net is held as special
+# wiring (eco12/route_held.tcl), and their wiring is then copied into the placed database and
+# checked: each routed net as the scratch design has it, every other net as placed.
+ECO12_ROUTE_SCRIPTS := eco12/route_prepare.tcl eco12/route_held.tcl eco12/route_splice.tcl scripts/def_wires.py
+ECO12_ROUTE_DIR := $(ECO12_DIR)/route
 eco12-route: eco12-place
 	@mkdir -p $(ECO12_DIR)/reports
-	$(ECO12_ENV) ECO_ROUTE_FROM=2_place ECO_ROUTE_TO=3_route $(ECO12_STAGE) route --env ECO_DIR DONT_USE_CELLS \
-	    ECO_ROUTE_FROM ECO_ROUTE_TO --inputs $(ECO12_DIR)/2_place.odb $(ECO_COMMON) eco/settings.tcl eco/route.tcl \
-	    --outputs $(ECO12_DIR)/3_route.odb --log $(ECO12_LOGS)/3_route.log -- $(PIN) $(PNR_RUN) eco/route.tcl
+	$(ECO12_ENV) ECO_HOOKS=tools/eco_hooks.tcl $(ECO12_STAGE) route --env ECO_DIR DONT_USE_CELLS ECO_HOOKS \
+	    --inputs $(ECO12_DIR)/2_place.odb $(ECO_COMMON) eco/settings.tcl tools/eco_hooks.tcl $(ECO12_ROUTE_SCRIPTS) \
+	    --outputs $(ECO12_DIR)/3_route.odb --log $(ECO12_LOGS)/3_route.log -- sh -c "\
+	    $(PIN) $(PNR_RUN) eco12/route_prepare.tcl && $(PIN) $(PNR_RUN) eco12/route_held.tcl && \
+	    python3 scripts/def_wires.py tcl --routed $(ECO12_ROUTE_DIR)/scratch.def --base $(ECO12_ROUTE_DIR)/placed.def \
+	        --nets $(ECO12_ROUTE_DIR)/routed.txt --out $(ECO12_ROUTE_DIR)/wires.tcl && \
+	    $(PIN) $(PNR_RUN) eco12/route_splice.tcl && \
+	    python3 scripts/def_wires.py compare --spliced $(ECO12_ROUTE_DIR)/spliced.def \
+	        --routed $(ECO12_ROUTE_DIR)/scratch.def --base $(ECO12_ROUTE_DIR)/placed.def --nets $(ECO12_ROUTE_DIR)/routed.txt"
 
 eco12-clear: eco12-route
 	$(ECO12_ENV) ECO_HOOKS=tools/eco_hooks.tcl $(ECO12_STAGE) clear --env ECO_DIR DONT_USE_CELLS ECO_HOOKS \

@@ -38,11 +38,12 @@ EXPECT_FAIL = if $(1) > $(CHECK_LOG) 2>&1; then tail -n 20 $(CHECK_LOG); \
     echo "$@: failed as it must"
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad \
-        check-rules check-rules-routed check-rules-bad check-clock check-clock-bad check-path-record-bad
+        check-rules check-rules-routed check-rules-bad check-clock check-clock-bad check-path-record-bad check-def-wires-bad
 
 checks: check-scan check-reset check-rules check-clock check-floorplan
 
-checks-bad: check-scan-bad check-reset-bad check-rules-bad check-clock-bad check-floorplan-bad check-path-record-bad
+checks-bad: check-scan-bad check-reset-bad check-rules-bad check-clock-bad check-floorplan-bad check-path-record-bad \
+    check-def-wires-bad
 
 # Scan shift through every chain of a netlist
 check-scan: stitch
@@ -87,3 +88,11 @@ check-clock-bad:
 check-path-record-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call EXPECT_FAIL,python3 scripts/path_record.py $(CHECK_CASES)/paths_bad.txt --count 1,no slack for the path)
+
+# The release 1.2 route stage's splice check must fail where a net that was not routed again
+# has other wiring after the splice (here a held net moved by one track).
+check-def-wires-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call EXPECT_FAIL,python3 scripts/def_wires.py compare --spliced $(CHECK_CASES)/def_wires/spliced_bad.def \
+	    --routed $(CHECK_CASES)/def_wires/routed.def --base $(CHECK_CASES)/def_wires/base.def \
+	    --nets $(CHECK_CASES)/def_wires/nets.txt,^net held: entry differs)
