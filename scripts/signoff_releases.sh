@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Rebuilds the layouts of releases 1.0, 1.1 and 1.2 and runs each to its sign-off and own checks.
 # The layouts build one after another on the layout cores, since each ECO starts from the layout
-# before it. Each sign-off starts as soon as its layout is ready, on cores of its own, beside the
-# layouts still building. SIGNOFF_FLAGS goes to every sign-off, SIGNOFF_FLAGS_ECO12 to release
-# 1.2's alone (--record on its first whole run).
+# before it. Release 1.0's sign-off starts as soon as its layout is ready, on the other cores,
+# beside the two ECO layouts; release 1.2's then takes the layout cores, and release 1.1's the
+# other cores once release 1.0's has ended. No more than two sign-offs run at once.
+# SIGNOFF_FLAGS goes to every sign-off, SIGNOFF_FLAGS_ECO12 to release 1.2's alone (--record on
+# the first whole run of a new layout).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,22 +37,26 @@ signoff() {
     return $status
 }
 
-layout gds || exit 1
-signoff signoff-base "${BASE_CPUS:-8-11}" 4 "${SIGNOFF_FLAGS:-}" & base=$!
-if layout eco-gds; then
-    signoff signoff-eco "${ECO_CPUS:-12-14}" 3 "${SIGNOFF_FLAGS:-}" & eco=$!
-else
-    eco=
-fi
-if [ -n "$eco" ] && layout eco12-gds; then
-    signoff signoff-eco12 "$layout_cpus" 6 "${SIGNOFF_FLAGS_ECO12:-${SIGNOFF_FLAGS:-}}" & eco12=$!
-else
-    eco12=
-fi
+other_cpus=${OTHER_CPUS:-8-14}
+other_jobs=${OTHER_JOBS:-7}
 
+layout gds || exit 1
+signoff signoff-base "$other_cpus" "$other_jobs" "${SIGNOFF_FLAGS:-}" & base=$!
 status=0
+eco12=
+eco_built=0
+if layout eco-gds; then
+    eco_built=1
+    if layout eco12-gds; then
+        signoff signoff-eco12 "$layout_cpus" 8 "${SIGNOFF_FLAGS_ECO12:-${SIGNOFF_FLAGS:-}}" & eco12=$!
+    fi
+fi
 wait $base || status=1
-if [ -n "$eco" ]; then wait $eco || status=1; else status=1; fi
+if [ $eco_built = 1 ]; then
+    signoff signoff-eco "$other_cpus" "$other_jobs" "${SIGNOFF_FLAGS:-}" || status=1
+else
+    status=1
+fi
 if [ -n "$eco12" ]; then wait $eco12 || status=1; else status=1; fi
 for target in signoff-base signoff-eco signoff-eco12; do
     [ -f "$logs/$target.log" ] && grep -E '^SIGNOFF |^PASS |^FAIL |floorplan and scan targets' "$logs/$target.log"
