@@ -71,8 +71,8 @@ eco12-netlist: eco12-cones
 eco12-equiv: eco12-netlist
 	$(ECO12_STAGE) equiv --inputs $(ECO12_DIR)/1_netlist.odb $(ECO12_NETLIST) eco12/netlist_verilog.tcl \
 	    $(TOOL_FILES) $(TOOL_FILES_ECO12) scripts/remove_port.py --outputs $(ECO12_DIR)/equiv/netlist.v \
-	    --log $(ECO12_LOGS)/equiv.log -- sh -c "mkdir -p $(ECO12_DIR)/equiv && ECO_DIR=$(ECO12_DIR) $(PIN) $(PNR_RUN) eco12/netlist_verilog.tcl && \
-	    $(PIN) $(EQUIV_NETLISTS_RUN) $(ECO12_NETLIST) $(ECO12_DIR)/equiv/netlist.v $(ECO12_DIR)/equiv/work"
+	    --log $(ECO12_LOGS)/equiv.log -- $(PIN) sh -c "mkdir -p $(ECO12_DIR)/equiv && ECO_DIR=$(ECO12_DIR) $(PNR_RUN) eco12/netlist_verilog.tcl && \
+	    $(EQUIV_NETLISTS_RUN) $(ECO12_NETLIST) $(ECO12_DIR)/equiv/netlist.v $(ECO12_DIR)/equiv/work"
 
 eco12-counterexample:
 	$(COUNTEREXAMPLE_RUN) $(ECO12_DIR)/equiv/work/report.json \
@@ -93,11 +93,11 @@ eco12-route: eco12-place
 	@mkdir -p $(ECO12_DIR)/reports
 	$(ECO12_ENV) ECO_HOOKS=tools/eco_hooks.tcl $(ECO12_STAGE) route --env ECO_DIR DONT_USE_CELLS ECO_HOOKS \
 	    --inputs $(ECO12_DIR)/2_place.odb $(ECO_COMMON) eco/settings.tcl tools/eco_hooks.tcl $(ECO12_ROUTE_SCRIPTS) \
-	    --outputs $(ECO12_DIR)/3_route.odb --log $(ECO12_LOGS)/3_route.log -- sh -c "\
-	    $(PIN) $(PNR_RUN) eco12/route_prepare.tcl && $(PIN) $(PNR_RUN) eco12/route_held.tcl && \
+	    --outputs $(ECO12_DIR)/3_route.odb --log $(ECO12_LOGS)/3_route.log -- $(PIN) sh -c "\
+	    $(PNR_RUN) eco12/route_prepare.tcl && $(PNR_RUN) eco12/route_held.tcl && \
 	    python3 scripts/def_wires.py tcl --routed $(ECO12_ROUTE_DIR)/scratch.def --base $(ECO12_ROUTE_DIR)/placed.def \
 	        --nets $(ECO12_ROUTE_DIR)/routed.txt --out $(ECO12_ROUTE_DIR)/wires.tcl && \
-	    $(PIN) $(PNR_RUN) eco12/route_splice.tcl && \
+	    $(PNR_RUN) eco12/route_splice.tcl && \
 	    python3 scripts/def_wires.py compare --spliced $(ECO12_ROUTE_DIR)/spliced.def \
 	        --routed $(ECO12_ROUTE_DIR)/scratch.def --base $(ECO12_ROUTE_DIR)/placed.def --nets $(ECO12_ROUTE_DIR)/routed.txt"
 
