@@ -239,7 +239,7 @@ The checks added for release 1.0 are seen to fail as well:
    * - ``route_changes_truncated.def``
      - A DEF whose ``NETS`` section has no end. ``scripts/route_changes.py``, which counts the nets whose wiring an ECO changed (``runs/eco_04.rst``), stops with ``no complete NETS section`` and exit 1 instead of a count. It is run by hand; no make target calls it.
 
-The release 1.2 ECO brings three more checks of its own, each seen to fail:
+The release 1.2 ECO brings four more checks of its own, each seen to fail:
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +253,8 @@ The release 1.2 ECO brings three more checks of its own, each seen to fail:
      - The first version of the decode case. The mutant that ignores address bits 9 and 10 survived, and ``scripts/decode_mutants.sh`` printed ``FAIL mutant 4 (bits 9 and 10 left out): survived`` and exited 1. The case was then made stronger.
    * - the point search's cell ceiling (``--max-cells`` of ``scripts/eco_rectify.py``)
      - The release 1.2 search run by hand with a ceiling of 10 cells in place of 100. It stops with ``eco_rectify: 53 cells copied, more than 10`` and exit 1 before it writes any edit.
+   * - the route stage's splice check (``scripts/def_wires.py compare``; bad input ``def_wires/``, ``check-def-wires-bad``)
+     - A spliced DEF in which a net that was not routed again has moved by one track. It reports ``net held: entry differs`` and exits 1. In the route stage the same check fails the stage, so that no later stage starts from the spliced database.
 
 The point search also simulates its edited netlist again and fails unless every register input then matches the patched netlist. That self-check has not been seen to fail, since it uses the same patterns as the search; the equivalence stage is the check that counts.
 
