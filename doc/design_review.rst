@@ -237,7 +237,7 @@ The saturation flags of release 1.1 were reviewed from the requirements, the spe
 Release 1.2 review
 ------------------
 
-The register window decode of release 1.2 was reviewed before its RTL patch, from the requirements, the interface specification (Registers, Register window decode, Revisions, Host accesses, Resets) and the release 1.2 ECO plan. We worked the cases through the release 1.0 register block with the release 1.1 patch applied, the host bridge, the AHB slave and the release 1.1 netlists, and through the ECO flow and sign-off of release 1.1. Items W1 to W5 are the findings, and K1 to K8 the cases that held.
+The register window decode of release 1.2 was reviewed before its RTL patch, from the requirements, the interface specification (Registers, Register window decode, Revisions, Host accesses, Resets) and the release 1.2 ECO plan. The cases were worked through the release 1.0 register block with the release 1.1 patch applied, the host bridge, the AHB slave and the release 1.1 netlists, and through the ECO flow and sign-off of release 1.1. Items W1 to W5 are the findings, and K1 to K8 the cases that held.
 
 .. list-table::
    :header-rows: 1

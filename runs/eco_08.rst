@@ -1,7 +1,7 @@
 eco_08: the release 1.2 route with every other net held as special wiring
 ========================================================================
 
-This run builds release 1.2 as ``eco_07`` (``runs/eco_07.rst``) did, with the same edit, placement and later stages, and a new route stage for release 1.2 alone: ``make eco12-gds CPUS=0-7 THREADS=8`` (commit of this record). The stage scripts of release 1.1 are unchanged, so release 1.1 still rebuilds as before. It is the layout of release 1.2.
+This run builds release 1.2 as ``eco_07`` (``runs/eco_07.rst``) did, with the same edit, placement and later stages, and a new route stage for release 1.2 alone: ``make eco12-gds CPUS=0-7 THREADS=8``: stage scripts of commit bdf67d8, built again after commit 2936d47 with the same ``final.def``. The stage scripts of release 1.1 are unchanged, so release 1.1 still rebuilds as before. It is the layout of release 1.2.
 
 Why the route stage changed
 ---------------------------

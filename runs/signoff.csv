@@ -28,16 +28,16 @@ rawang_dsp-eco,synth_cells,37093
 rawang_dsp-eco,timed_endpoints,42538
 rawang_dsp-eco,wire_length_um,1.14643e+06
 rawang_dsp-eco12,bench_simd_ops_per_cycle,0.9697
-rawang_dsp-eco12,cell_area_um2,7419.86
+rawang_dsp-eco12,cell_area_um2,7420.1
 rawang_dsp-eco12,core_area_um2,63078.9
 rawang_dsp-eco12,die_area_um2,64297.8
 rawang_dsp-eco12,excepted_endpoints,726
 rawang_dsp-eco12,exceptions,9
-rawang_dsp-eco12,hold_slack_ns,0.004983
+rawang_dsp-eco12,hold_slack_ns,0.005381
 rawang_dsp-eco12,max_delays_ns,1.111
 rawang_dsp-eco12,period_ns,1.111
-rawang_dsp-eco12,power_mw,110.571
-rawang_dsp-eco12,setup_slack_ns,0.03142
+rawang_dsp-eco12,power_mw,110.577
+rawang_dsp-eco12,setup_slack_ns,0.030957
 rawang_dsp-eco12,synth_cells,37007
 rawang_dsp-eco12,timed_endpoints,42538
-rawang_dsp-eco12,wire_length_um,1.14903e+06
+rawang_dsp-eco12,wire_length_um,1.1494e+06
