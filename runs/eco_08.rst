@@ -1,5 +1,5 @@
 eco_08: the release 1.2 route with every other net held as special wiring
-========================================================================
+=========================================================================
 
 This run builds release 1.2 as ``eco_07`` (``runs/eco_07.rst``) did, with the same edit, placement and later stages, and a new route stage for release 1.2 alone: ``make eco12-gds CPUS=0-7 THREADS=8``: stage scripts of commit bdf67d8, built again after commit 2936d47 with the same ``final.def``. The stage scripts of release 1.1 are unchanged, so release 1.1 still rebuilds as before. It is the layout of release 1.2.
 
@@ -102,4 +102,4 @@ Results
      - 0
      - 0
 
-The worst hold path runs from a vector register flop of slice 0 to ``u_csr.sat_response[1]`` (+6.8 ps). ``final.def`` MD5 ``05c2d65ff1743711849dcbe12805c24c``, GDS ``9f47e15c831446616a50d0c6f61e6092``. The layout has been built once here; a second build that shows the same checksums is the release run's to make.
+The worst hold path runs from a vector register flop of slice 0 to ``u_csr.sat_response[1]`` (+6.8 ps). ``final.def`` MD5 ``05c2d65ff1743711849dcbe12805c24c``, GDS ``9f47e15c831446616a50d0c6f61e6092``. The layout was built twice in the working tree with the same ``final.def``, and the release run of commit df2bd95 built it again from a clean checkout with the same ``final.def`` and GDS, and signed it off (``runs/release_1.2.rst``).

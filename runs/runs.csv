@@ -48,3 +48,5 @@ eco_07,gds,11.1,0.0,6.5,,0,7419.9,45118,release 1.2 ECO as eco_05 with the point
 release_1.2a,signoff,,,,,0,,,make signoff from a clean checkout of cd54222 with the lock beside it: 1.0 and 1.1 rebuilt as the same files; SIGNOFF PASS rawang_dsp and SIGNOFF OPEN rawang_dsp-eco on its pending goal; 1.2 not rebuilt alike (point search order) and its sign-off stopped; 3 h 06 min (runs/release_1.2.rst)
 signoff_10,signoff,31.4,0.0,5.0,,0,7419.9,45118,whole sign-off of eco_07 with --record: SIGNOFF OPEN 28 passed; goals open on nets rerouted (1665 of at most 1124); own checks pass (runs/signoff_10.rst)
 eco_08,gds,15.5,0.0,6.8,,0,7420.1,45120,release 1.2 ECO as eco_07 with a new route stage: touched nets routed in a scratch design with every other net held as special wiring (113 nets freed over new pins, 19 with stubs, 94 near 2 markers) and spliced back with a word-for-word check; 0 markers; repair added 5 cells; 489 nets rerouted against the bound of 1124 (runs/eco_08.rst)
+signoff_11,signoff,31.0,0.0,5.4,,,7420.1,45120,whole sign-off of eco_08 with --record in the working tree; cut off by the machine's shutdown about 54 minutes in with the checks that had ended passing; figures recorded; no verdict (runs/signoff_11.rst)
+release_1.2b,signoff,31.0,0.0,5.4,,0,7420.1,45120,make signoff and make handoff from a clean checkout of df2bd95 with the lock beside it: all three layouts rebuilt as the same files; SIGNOFF PASS rawang_dsp-eco12 (nets rerouted 489 of at most 1124) and rawang_dsp; SIGNOFF OPEN rawang_dsp-eco on its pending goal; own and hand-off checks pass; 2 h 12 min (runs/release_1.2.rst)
