@@ -56,4 +56,4 @@ Runs ``eco_05`` to ``eco_08`` (``runs/eco_05.rst`` to ``runs/eco_08.rst``) bore 
 - The equivalence stage proved the first edit wrong. It had reused a release 1.1 net that matched a patched net on every random pattern but not on a write at ``PERF_CLEAR`` while the sequencer runs. With that counterexample among the patterns, the next edit is equivalent.
 - The search broke ties in the order of Python sets, which changes from run to run, so the release run made another edit of the same size. It now sorts its candidates.
 - The new gate level on the write enables costs little: the worst setup paths are still the lanes' event flops, and the new counter clear gates come next at +18 ps in the flow's timer. No flop was added, so scan, the clock tree and the hold paths of release 1.1 are as they were.
-- The route of the 135 touched nets moves 7 to 8 untouched neighbours for each net that it routes, more than any 1.1 trial, and the clear stage moves 250 to 300 more while it mends 3 markers. Nets rerouted came out at 1,472 to 1,665 in three draws of the edit, against the bound of 1,124, so that goal is pending. Holding the neighbours as obstructions stopped the moves but left pins without access or the router stalled. In ``eco_08`` the route stage holds them as special wiring in a scratch design read from the placed DEF, frees only the nets that would shut in a pin of a new cell, the nets with a stub of a swept load and, after a route with markers, the held nets beside them, and splices the routed nets' wiring into the placed database, checked net by net. The same edit then reroutes 489 nets, 44% of the bound, and route and clear take 6 minutes in place of 39. ``eco_08`` is the layout of release 1.2.
+- The route of the 135 touched nets moves 7 to 8 untouched neighbours for each net that it routes, more than any 1.1 trial, and the clear stage moves 250 to 300 more while it mends 3 markers. Nets rerouted came out at 1,472 to 1,665 in three draws of the edit, against the bound of 1,124, so that goal is pending. Holding the neighbours as obstructions stopped the moves but left pins without access or the router stalled. In ``eco_08`` the route stage holds them as special wiring in a scratch design read from the placed DEF, frees only the nets that would shut in a pin of a new cell, the nets with a stub of a swept load and, after a route with markers, the held nets beside them, and splices the routed nets' wiring into the placed database, checked net by net. The same edit then reroutes 489 nets, 44% of the bound, and route and clear take 6 minutes in place of 39. ``eco_08`` is the layout of release 1.2, signed off in the release run of commit df2bd95 (``runs/release_1.2.rst``).

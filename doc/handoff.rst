@@ -79,7 +79,7 @@ Release 1.2
 
 Release 1.2 fixes the register window decode as an ECO on the release 1.1 layout (``doc/eco_1.2.rst``), and ``make handoff`` now writes the views from its layout, which ``signoff/rawang_dsp_eco12.toml`` names. The abstract and the pin order are again byte for byte those of release 1.0, so the SoC's floorplan and routing around the block need no change. The GDS, the netlist, both SPEF files, the four timing models and the two SDC files are new, and the SoC must take them together and time the block again.
 
-.. list-table:: Views of release 1.2 against release 1.1 (``make handoff CPUS=12-14 THREADS=8`` on the layout of run ``eco_07``)
+.. list-table:: Views of release 1.2 against release 1.1 (``make handoff CPUS=0-7 THREADS=8`` on the layout of run ``eco_08``, in the release run of commit df2bd95)
    :header-rows: 1
    :widths: 34 16 50
 
@@ -91,10 +91,10 @@ Release 1.2 fixes the register window decode as an ECO on the release 1.1 layout
      - ``cmp`` with the views written again from ``route_15``: identical (LEF MD5 ``5b73f942ae0842d5d36c4ee5c0542293``); ``check-handoff`` passes
    * - ``rawang_dsp.gds``
      - yes
-     - MD5 ``001a553c3566992f5fdd45892ab801a7``, the ECO's own merge; ``check-handoff-gds`` passes
+     - MD5 ``9f47e15c831446616a50d0c6f61e6092``, the ECO's own merge, as in ``runs/eco_08.rst``; ``check-handoff-gds`` passes
    * - ``rawang_dsp.v``, ``rawang_dsp_slow.spef``, ``rawang_dsp_fast.spef``
      - yes
-     - 56 cells added and 49 removed, and the wires of the nets that the route changed (``runs/eco_07.rst``)
+     - 58 cells added and 49 removed, and the wires of the 489 nets that the ECO rerouted (``runs/eco_08.rst``)
    * - the four timing models
      - yes
      - ``check-timing-model`` passes on all four: 1,544 arcs in ``func`` and 1,540 in ``shift`` within 2.0 ps of flat timing or pessimistic within the bound; the ``hwdata`` hold arcs are again the most pessimistic (17.5 ps at SS), for the cause given below
@@ -269,6 +269,6 @@ On the views of ``route_15`` every check of ``make handoff`` passes, and each ba
      - 0.06
      - 0.07
 
-The release run of ``make handoff`` is recorded in ``runs/release_1.0.rst`` for release 1.0 and in ``runs/release_1.1.rst`` for release 1.1, whose views passed the same checks. Release 1.2's views were written and checked from the ``eco_07`` layout (table above), not yet in a release run (``runs/release_1.2.rst``).
+The release run of ``make handoff`` is recorded in ``runs/release_1.0.rst`` for release 1.0 and in ``runs/release_1.1.rst`` for release 1.1, whose views passed the same checks. The release 1.2 views of the table above come from the release run of commit df2bd95 (``runs/release_1.2.rst``).
 
 The timing-model sessions drop ``set_driving_cell`` and so see input transitions that no driver gives, so their own worst slacks in ``build/handoff/logs/`` are not sign-off figures. The models are compared with flat timing at one operating point only, undriven inputs and the 5 fF output load of the SDC, and other points of their tables are not compared. The router's allowance for tied inputs that switch together, which makes the AHB arcs pessimistic, is its own estimate and has not been compared with a circuit simulation. The SDC views are not checked on their own. The GDS check reads the top cell only, so the cell layouts, the routing and the SRAM contents are not looked at, and pin shapes without a label, the net names on pin shapes and clashes of cell names with the SoC's own cells are not checked.

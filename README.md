@@ -2,31 +2,33 @@
 
 Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio baseband SoC, one of four identical clusters. A sequencer with hardware loops steps through 128-bit control words; each word can move a 512-bit row between a 64 KB scratchpad (16 SRAM macros in four banks) and one of four very wide registers, and issue one SIMD operation on eight 16-bit lanes with 40-bit accumulators. Samples stream in and out on 128-bit AXI4-Stream ports, and the host configures the cluster over a 32-bit AHB-Lite slave. The block is built flat in ASAP7 for 900 MHz at the slow corner.
 
-![Layout of release 1.2, run eco_07, with the ECO's new cells marked](doc/images/eco_1.2.png)
+![Layout of release 1.2, run eco_08, with the ECO's new cells marked](doc/images/eco_1.2.png)
 
-The picture, made by `make eco12-picture` from the layout of run `eco_07`, shows the 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, the `core_clk` tree above the leaf buffers, and in green the 56 cells that the release 1.2 ECO added. The release 1.1 picture of run `eco_03` is `doc/images/eco_1.1.png`, and the release 1.0 picture of run `route_15` is `doc/images/floorplan.png`.
+The picture, made by `make eco12-picture` from the layout of run `eco_08`, shows the 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, the `core_clk` tree above the leaf buffers, and in green the 58 cells that the release 1.2 ECO added. The release 1.1 picture of run `eco_03` is `doc/images/eco_1.1.png`, and the release 1.0 picture of run `route_15` is `doc/images/floorplan.png`.
 
-**Status: release 1.2 is built and not signed off; release 1.1 is not signed off; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_07` (`runs/eco_07.rst`), made by the ECO stages of commit 8a5bd38. A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The whole sign-off of the 1.2 configuration, `signoff_10`, ended `SIGNOFF OPEN rawang_dsp-eco12: 28 passed; open: goals` (`runs/signoff_10.rst`): every check of the block passed in both modes at every corner, the frozen layout kept everything but the 49 swept gates, and every own check passed. The ECO's goal on rerouted nets fails with 1,665 against the bound of 1,124, which was derived before the route (`runs/eco_05.rst`), and stands in `signoff/pending`: the router moves seven to eight untouched neighbours for each net that it routes where slice 0's strap column crosses the logic band. Release 1.1's goal on rerouted nets failed too (3,101 against 1,100) and its row stays as it was. The release run of commit cd54222 (`runs/release_1.2.rst`) rebuilt releases 1.0 and 1.1 as the recorded files and gave `SIGNOFF PASS` for release 1.0 again, but its point search, which then broke ties in the order of Python sets, made another edit for release 1.2; the search was made deterministic after it, and a release run of the fixed commit has not been made. `make handoff` writes the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`).
+**Status: release 1.2 is signed off (`SIGNOFF PASS rawang_dsp-eco12`); release 1.1 is not signed off, because its ECO goal on rerouted nets was missed; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_08` (`runs/eco_08.rst`). A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The route stage holds every other net as special wiring in a scratch design and splices the routed nets' wiring back, checked word for word, so that the ECO reroutes 489 nets against the bound of 1,124 that was derived before the first route (`runs/eco_05.rst`). The release run of commit df2bd95 (`runs/release_1.2.rst`) rebuilt all three layouts from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it, and `make handoff` wrote the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`).
+
+Release 1.1's missed goal, plainly: its ECO rerouted 3,101 nets against its own bound of 1,100, because the router moved the wires of untouched nets to make way for the new ones (`runs/eco_04.rst`). Its row in `signoff/pending` and its bound stand as they were, and release 1.2 is built on its layout.
 
 ## Targets
 
-Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop. Sign-off figures are from `signoff_10` on the release 1.2 layout `eco_07`, and the project's own checks ran on the same layout; release 1.1's are in `runs/signoff_09.rst` and release 1.0's in `runs/signoff_06.rst` and `runs/signoff_07.rst`.
+Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop. Sign-off figures are from release 1.2's sign-off in the release run of commit df2bd95 (`runs/release_1.2.rst`) on the layout `eco_08`, and the project's own checks ran there on the same layout; release 1.1's are in `runs/signoff_09.rst` and release 1.0's in `runs/signoff_06.rst` and `runs/signoff_07.rst`.
 
 | target | specification | measured (release 1.2) | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns) | +31.4 ps worst slack, both modes | sign-off `slack` |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +5.0 ps worst slack (FF, a release 1.1 scan hop) | sign-off `slack` |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | 900 MHz (1.111 ns) | +31.0 ps worst slack, both modes | sign-off `slack` |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +5.4 ps worst slack (FF), not below release 1.1's +5.0 ps | sign-off `slack` |
 | hclk | 300 MHz, asynchronous | met in both modes at SS, TT and FF | sign-off `slack` |
-| scan shift | 100 MHz, 16 chains | setup +750.8 ps; 16 chains of 337 to 596 flops shift correctly | sign-off `slack`, `make check-scan` on the 1.2 `final.v` |
-| port budgets | 400 ps west, 560 ps east, 1,650 ps AHB, from the mean clock arrival | met; port skew 22.5 ps | sign-off `slack`, `clocks` |
-| core_clk insertion delay | at most 350 ps | 338.6 ps latest sink with the SRAM pins (mean 301.1 ps at the registers) | `make check-clock`, sign-off `clocks` |
-| core_clk skew | at most 80 ps (plan target 60 ps) | 42.5 ps at the registers; 72.2 ps with the SRAM pins, which are clocked early on purpose | sign-off `clocks`, `make check-clock` |
+| scan shift | 100 MHz, 16 chains | setup +750.6 ps; 16 chains of 337 to 596 flops shift correctly | sign-off `slack`, `make check-scan` on the 1.2 `final.v` |
+| port budgets | 400 ps west, 560 ps east, 1,650 ps AHB, from the mean clock arrival | met; port skew 22.6 ps | sign-off `slack`, `clocks` |
+| core_clk insertion delay | at most 350 ps | 338.5 ps latest sink with the SRAM pins (mean 301.2 ps at the registers) | `make check-clock`, sign-off `clocks` |
+| core_clk skew | at most 80 ps (plan target 60 ps) | 42.4 ps at the registers; 72.2 ps with the SRAM pins, which are clocked early on purpose | sign-off `clocks`, `make check-clock` |
 | clock slew | at most 60 ps | 38.3 ps | sign-off `clocks` |
 | outline | 1.25:1, 48% starting utilization; die at most 64,298 um2 | unchanged from release 1.0: die 283.50 x 226.80 um (64,297.8 um2) | sign-off `frozen`, `goals` |
 | signal layers | M1 to M7, M8 and M9 for power | no signal above M7; M8 and M9 unchanged | sign-off `routing`, `frozen` |
 | static IR drop | at most 3% per rail | 2.24% (15.7 mV), estimate | sign-off `ir` |
 | SLVT share | at most 25% of instances | 9.8% | `make check-clock` |
-| size | about 50,000 cells, 18 macros | 45,118 cells, 37,007 synthesized | sign-off figures |
+| size | about 50,000 cells, 18 macros | 45,120 cells, 37,007 synthesized | sign-off figures |
 | throughput | 0.9 SIMD operations per cycle, streaming real FIR | 0.9697 | bench run `test=workload` |
 | load-to-use | at most 5 cycles | 3 cycles | bench run `test=hazards` against the model |
 | register window decode | unlisted offsets read 0 and ignore writes with OKAY | decode case passes; its four hand mutants are caught | bench run `test=host,then=decode`, `make eco12-decode-mutants` |
@@ -34,19 +36,18 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 | DRC, LVS | no class of error beyond a stock block's | passed | sign-off `drc`, `lvs` |
 | coverage, mutants | | 98.9% of lines, 98.5% of branches; all drawn mutants caught | sign-off `coverage`, `mutants` |
 | ECO: start cells moved, resized | 0 | 0, 0 | sign-off `frozen`, `goals` |
-| ECO: cells added, removed | at most 83, 49 (`runs/eco_05.rst`) | 56, 49 | sign-off `goals` |
-| ECO: nets rerouted | at most 1,124 (`runs/eco_05.rst`) | 1,665, **pending** | sign-off `goals` |
+| ECO: cells added, removed | at most 83, 49 (`runs/eco_05.rst`) | 58, 49 | sign-off `goals` |
+| ECO: nets rerouted | at most 1,124 (`runs/eco_05.rst`) | 489 | sign-off `goals` |
 
-`runs/signoff_10.rst`, `runs/eco_07.rst`, `runs/eco_06.rst`, `runs/eco_05.rst` and `runs/release_1.2.rst` have the report lines, the worst paths, the trials and the runs before.
+`runs/release_1.2.rst`, `runs/eco_08.rst`, `runs/eco_07.rst`, `runs/eco_06.rst` and `runs/eco_05.rst` have the report lines, the worst paths, the trials and the runs before.
 
 ## What is open
 
-- Release 1.2 is not signed off. Its ECO goal on rerouted nets fails: 1,534 against the bound of 1,124 that was derived before the route (`runs/eco_05.rst`), and it stands in `signoff/pending`. The edit itself is small (53 copied gates on 44 rectification points, 135 nets routed again), but the router moves 7.3 untouched neighbours for each net that it routes, most of them where slice 0's supply strap column crosses the logic band beside the register block, and its clear stage moves 308 more while it mends 3 markers. Holding the neighbours as obstructions (`runs/eco_06.rst`) stopped the moves but left the route unfinished.
-- No clean checkout has yet rebuilt release 1.2 as `eco_07`'s files. The release run of commit cd54222 rebuilt releases 1.0 and 1.1 exactly and signed off release 1.0, but its point search still broke ties in the order of Python sets and made another 1.2 edit; the search was then made deterministic (commit 8a5bd38), and `make signoff` and `make handoff` from a clean checkout of a commit with that fix remain to be run (`runs/release_1.2.rst`). In that run release 1.1's sign-off ended `SIGNOFF OPEN` on its own pending goal, as recorded for 1.1.
-- Worst hold at FF is +4.98 ps, on release 1.1's scan hop into `u_csr.sat_response[1]`, 7 fs under release 1.1's +4.99 ps because the moved neighbours were extracted again; the edit adds no flop and no scan hop.
-- Release 1.1 is not signed off either, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout.
+- Release 1.1 is not signed off, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout and replaces it.
+- The earlier 1.2 layouts `eco_05` and `eco_07` missed the nets-rerouted bound (1,534 and 1,665), since the router moved untouched neighbours; their records stay (`runs/eco_05.rst`, `runs/eco_07.rst`). `eco_08` meets it with the held route.
 - The 1.2 bench checks the decode at six pages of every listed register and the other unlisted offsets at one page each; the model's tests cover every unlisted offset. An output-ring restart by a write of the register's own value at an alias would not be seen, since `OUT_COUNT` stays 0 in the case. The sign-off allows 12 bench runs and release 1.1 used them all, so the decode case is played after `host` in the `host` run, and the second `hclk` phase of the flag timing runs inside `sat_flags`. In a simulation without delays every phase that keeps the clock edges apart gives an access the same core cycle, so the second phase guards the bench more than the design. These and the older gaps are listed in `tests/cases/README.rst` of the patched copy.
 - The point search's own check after its edit uses the same random patterns as its search, so it can't find what they miss; the equivalence stage before placement is the check that counts, and it did find such a miss in the first edit (`runs/eco_05.rst`).
+- The route stage frees held nets by distance from new pins and from markers; a larger edit could need more rounds than the three it allows, and the stage then stops with an error rather than passing (`eco12/route_held.tcl`, `runs/eco_08.rst`).
 - The `core_clk` spread with the SRAM clock pins stays over the plan's 60 ps target (inside the 80 ps limit), because the SRAMs are clocked early as useful skew (`runs/route_15.rst`).
 - The timing models are up to 17.5 ps pessimistic on the AHB inputs against flat timing in OpenSTA, because the router's timer treats two inputs of a gate on one net as switching together and OpenSTA does not (`doc/handoff.rst`).
 - Equivalence leaves about 160 multiplier product bits to random simulation, and the SRAM layouts must come from the SoC (`doc/release_1.0.rst`).
