@@ -35,7 +35,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+foreach sdc_file $::env(SDC_FILE) { read_sdc -read_dir /opt/signoff $sdc_file }
 
 # The RTL instantiates its clock gates; an always-enabled one would otherwise be removed.
 set_dont_touch [get_cells -quiet -hierarchical *u_icg]
