@@ -5,6 +5,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco12/eco12.mk
+include g1000/g1000.mk
 .DEFAULT_GOAL := all
 
 TOP := rawang_dsp
@@ -40,7 +41,11 @@ export ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # RESTAMP=--restamp records the present files as built, once after the stamp's form changes.
 STAGE := python3 scripts/stage.py --stamps $(STAMPS) $(RESTAMP)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES)
+# A speed grade's settings file, read over flow/settings.tcl; none for the 900 MHz grade
+GRADE_SETTINGS ?=
+export GRADE_SETTINGS
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl $(SDC) /opt/signoff/sdc.tcl $(TOOL_FILES) \
+    $(GRADE_SETTINGS)
 
 .PHONY: signoff-base all synth floorplan scan gplace stitch place cts repair groute route eco fill gds final-image signoff image check-stitch check-place \
         check-floorplan check-floorplan-bad check-floorplan-bad-outline timing-record ci-flow ci equivalence early clean-flow \
@@ -248,3 +253,19 @@ ci:
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/4_stitch.v $(STAMPS) $(LOGS) \
 	    $(FLOW_DIR)/equivalence $(FLOW_DIR)/reports
+
+# Worst setup path of each path class at SS, func mode, on a stage's database
+CLASS_STAGE ?= 5_place
+CLASS_TIMING ?= ideal
+CLASS_SPEF ?=
+CLASS_DIR ?= $(FLOW_DIR)/classes/$(CLASS_STAGE)
+.PHONY: class-record
+class-record:
+	@mkdir -p $(CLASS_DIR)
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' CLASS_STAGE=$(CLASS_STAGE) CLASS_TIMING=$(CLASS_TIMING) CLASS_SPEF=$(CLASS_SPEF) \
+	    CLASS_DIR=$(CLASS_DIR) CLASS_MODE_SDC=constraints/func.sdc $(PIN) $(PNR_RUN) flow/class_record.tcl \
+	    > $(CLASS_DIR)/class_record.log 2>&1 || { tail -n 20 $(CLASS_DIR)/class_record.log; exit 1; }
+	@for class in $$(cat $(CLASS_DIR)/classes.txt); do \
+	    python3 scripts/path_record.py $(CLASS_DIR)/class_$$class.txt --count 1 --title "$$class" | tail -n 1 \
+	        | sed "s/^/$$class /" || exit 1; \
+	done | tee $(CLASS_DIR)/record.txt

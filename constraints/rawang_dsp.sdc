@@ -8,8 +8,10 @@ if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "shift"} {
     set shift_mode 1
 }
 
-# core_clk
-set core_period [expr {$shift_mode ? 10000.0 : 1111.0}]
+# core_clk: the 900 MHz grade's period in the functional mode, unless a speed grade's file,
+# read ahead of this one, sets ::rawang_core_period (ps)
+set func_core_period [expr {[info exists ::rawang_core_period] ? $::rawang_core_period : 1111.0}]
+set core_period [expr {$shift_mode ? 10000.0 : $func_core_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -81,15 +83,15 @@ set_output_delay {*}$host_edge -min 0 [get_ports {scan_out[15]}]
 # times them.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # An asynchronous input is bounded to one core_clk period from the pin.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold is not defined for an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The host bridge is a four-phase handshake through two-flop synchronizers, with the payload
 # held stable while the request is up, so the crossing wires are only bounded to one period.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # Crossing into hclk, bounded the same way.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold between the unrelated clocks has no meaning across the synchronizers.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # Hold in the other direction, for the same reason.

@@ -13,7 +13,7 @@ set failures {}
 
 # Constraints that match nothing
 sta::redirect_string_begin
-read_sdc $::env(SDC_FILE)
+foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
 set sdc_messages [sta::redirect_string_end]
 foreach line [split $sdc_messages \n] {
     if {[regexp -nocase {warning|error} $line]} { lappend failures "sdc: $line" }

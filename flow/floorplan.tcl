@@ -6,7 +6,7 @@ source flow/rules.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design_top
-read_sdc $::env(SDC_FILE)
+foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
 source $platform_dir/setRC.tcl
 
 set db [ord::get_db]

@@ -8,7 +8,7 @@ source flow/clock_report.tcl
 read_db $build_dir/6_cts.odb
 source flow/scan_order.tcl
 order_scan_chains
-read_sdc $::env(SDC_FILE)
+foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -21,7 +21,7 @@ even_clock_tree $even_max_skew $even_max_slew
 
 # Port budgets count from the mean clock arrival at the registers once the tree stands.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
 estimate_parasitics -placement
 
 set reports $build_dir/reports

@@ -88,3 +88,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # Scan
 set core_chain_count 15
 set scan_chain_count 16
+
+# A speed grade's own settings, read over these (GRADE_SETTINGS names the file)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -39,7 +39,7 @@ source $::env(LAYOUT_HOOKS)
 
 proc load_stage {stage} {
     read_db $::build_dir/$stage.odb
-    read_sdc $::env(SDC_FILE)
+    foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
     source $::platform_dir/setRC.tcl
 }
 
@@ -52,11 +52,11 @@ proc save_stage {stage} {
 # the clocks propagated over wire estimates before the constraints are read again.
 proc load_tree_stage {stage} {
     read_db $::build_dir/$stage.odb
-    read_sdc $::env(SDC_FILE)
+    foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer $::clock_estimate_layer
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set ::clock_tree_built 1
-    read_sdc $::env(SDC_FILE)
+    foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
 }

@@ -15,7 +15,7 @@ read_spef $::env(RECORD_SPEF)
 # The flow's constraints, with scan_en free as in repair, port budgets from the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc_file $::env(SDC_FILE) { read_sdc $sdc_file }
 set_propagated_clock [all_clocks]
 
 if {$corner eq "fast"} {

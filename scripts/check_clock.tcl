@@ -25,7 +25,7 @@ if {[file extension $database] eq ".odb"} {
     }
     read_def $database
 }
-read_sdc $::env(CLOCK_SDC)
+foreach sdc_file $::env(CLOCK_SDC) { read_sdc $sdc_file }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 

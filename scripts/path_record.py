@@ -94,6 +94,9 @@ def parse_path(block, scale):
         external = re.match(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]?\s*output external delay", line)
         if external:
             output_budget = abs(float(external.group(1))) * scale
+    # With ideal clocks the capture pin is at the clock edge itself.
+    if capture_clock is None and "clock network delay (ideal)" in required_part:
+        capture_clock = 0.0
     if capture_clock is None and not output_budget and "output port" not in end_text and "max_delay" not in required_part \
             and "min_delay" not in required_part:
         raise ReportError(f"path to {end}: no capture clock pin in the report")
