@@ -1,19 +1,10 @@
-# Macros, modes, scan, crossings and allowances, shared by the release and ECO configurations
+# Macros, scan, crossings and allowances, shared by the configurations of every release and grade
 
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
-
-# Both modes read the flow's constraints and fix scan_en by case analysis.
-[[mode]]
-name = "func"
-sdc = ["constraints/rawang_dsp.sdc", "constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rawang_dsp.sdc", "constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

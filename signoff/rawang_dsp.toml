@@ -1,4 +1,4 @@
-include = ["signoff/rawang_dsp.limits.toml", "signoff/rawang_dsp.common.toml"]
+include = ["signoff/rawang_dsp.limits.toml", "signoff/rawang_dsp.common.toml", "signoff/rawang_dsp.modes.toml"]
 design = "design.json"
 
 # The flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER.

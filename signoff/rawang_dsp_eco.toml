@@ -1,4 +1,4 @@
-include = ["signoff/rawang_dsp.limits.toml", "signoff/rawang_dsp.common.toml", "signoff/rawang_dsp_eco.frozen.toml"]
+include = ["signoff/rawang_dsp.limits.toml", "signoff/rawang_dsp.common.toml", "signoff/rawang_dsp.modes.toml", "signoff/rawang_dsp_eco.frozen.toml"]
 name = "rawang_dsp-eco"
 design = "build/eco/src/design.json"
 

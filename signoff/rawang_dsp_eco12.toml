@@ -1,4 +1,4 @@
-include = ["signoff/rawang_dsp.limits.toml", "signoff/rawang_dsp.common.toml", "signoff/rawang_dsp_eco12.frozen.toml"]
+include = ["signoff/rawang_dsp.limits.toml", "signoff/rawang_dsp.common.toml", "signoff/rawang_dsp.modes.toml", "signoff/rawang_dsp_eco12.frozen.toml"]
 name = "rawang_dsp-eco12"
 design = "build/eco12/src/design.json"
 

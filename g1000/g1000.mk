@@ -1,0 +1,70 @@
+# Release 2.0: the 1 GHz speed grade, release 1.2's function closed from RTL to sign-off at
+# 1.000 ns in release 1.0's outline and pins
+
+G1000_DIR := build/g1000
+G1000_SRC := $(G1000_DIR)/src
+G1000_REF := $(G1000_DIR)/ref
+G1000_FLOW := $(G1000_DIR)/flow
+G1000_CONFIG := signoff/rawang_dsp_g1000.toml
+G1000_SDC := constraints/grade_1000.sdc constraints/rawang_dsp.sdc
+# The speed grade's RTL change, over release 1.2's sources
+G1000_RTL_PATCH := $(wildcard g1000/rtl.patch)
+# Flow settings of the speed grade, read over flow/settings.tcl
+G1000_SETTINGS ?= $(wildcard g1000/settings.tcl)
+
+.PHONY: g1000-src g1000-function
+
+# Release 1.2's sources (release 1.0's with the 1.1 and 1.2 patches), kept as the reference of
+# the equivalence in $(G1000_REF); then the speed grade's RTL change and its design.json, and
+# the cases written again by the model. The bench, the model and the cases are release 1.2's.
+g1000-src:
+	rm -rf $(G1000_SRC) $(G1000_REF)
+	mkdir -p $(G1000_SRC) $(G1000_REF)
+	cp -r rtl tb model tests design.json $(G1000_SRC)/
+	for patch in $(ECO_PATCHES) $(ECO12_PATCHES); do \
+	    patch -s -p1 -d $(G1000_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cp -r $(G1000_SRC)/rtl $(G1000_SRC)/design.json $(G1000_REF)/
+	python3 scripts/relocate_design.py $(G1000_REF)/design.json $(G1000_REF)
+	for patch in $(G1000_RTL_PATCH) g1000/design.patch; do \
+	    patch -s -p1 -d $(G1000_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/relocate_design.py $(G1000_SRC)/design.json $(G1000_SRC)
+	cd $(G1000_SRC) && python3 model/gen_cases.py --out tests/cases > /dev/null
+
+# Release 1.2's bench on the 2.0 RTL, as the sign-off command runs it, and the model's own tests
+g1000-function: g1000-src
+	cd $(G1000_SRC) && python3 -m pytest -q model/test_model.py
+	signoff run $(G1000_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/g1000_function
+
+# Any target of the main flow on the speed grade: make g1000-flow-place, g1000-flow-gds, ...
+# The layout has its own build folder, constraints and settings.
+# The file lists are given, since the calling make exports its own.
+G1000_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(G1000_SRC)/design.json'))['files']))" 2>/dev/null)
+G1000_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G1000_FLOW) DESIGN=$(G1000_SRC)/design.json \
+    RTL_FILES='$(G1000_RTL)' RTL_INCLUDES= SDC='$(G1000_SDC)' GRADE_SETTINGS='$(G1000_SETTINGS)' \
+    SIGNOFF_CONFIG=$(G1000_CONFIG) CHECKS_DIR=build/checks/g1000
+
+g1000-flow-%: g1000-src
+	$(if $(strip $(G1000_RTL)),,$(error no RTL files in $(G1000_SRC)/design.json))
+	$(G1000_MAKE) $*
+
+# A drop-in keeps release 1.0's pins: the speed grade's floorplan against release 1.0's, as
+# soon as both floorplans stand
+.PHONY: g1000-check-pins g1000-check-pins-bad
+g1000-check-pins: floorplan g1000-flow-floorplan
+	python3 scripts/compare_pins.py $(FLOW_DIR)/1_floorplan.def $(G1000_FLOW)/1_floorplan.def
+
+g1000-check-pins-bad: floorplan g1000-flow-floorplan
+	@mkdir -p $(CHECKS_DIR)
+	sed -f tests/cases/checks/moved_pin.sed $(G1000_FLOW)/1_floorplan.def > $(CHECKS_DIR)/moved_pin.def
+	@$(call EXPECT_FAIL,python3 scripts/compare_pins.py $(FLOW_DIR)/1_floorplan.def $(CHECKS_DIR)/moved_pin.def,^pin m_axis_tvalid: )
+
+# Release 2.0's synthesized netlist against release 1.2's, registers paired by name. Each
+# netlist is proved against its own RTL by synthesis and by the equivalence stage, so this
+# proves the 2.0 RTL equal to the 1.2 RTL at every register and port.
+.PHONY: g1000-equiv
+g1000-equiv: eco12-synth g1000-flow-synth
+	python3 scripts/stage.py --stamps $(G1000_DIR)/stamps equiv-1.2 --inputs $(ECO12_NETLIST) $(G1000_FLOW)/synth/$(TOP).v $(TOOL_FILES) $(TOOL_FILES_ECO12) \
+	    scripts/remove_port.py --log $(G1000_DIR)/logs/equiv_1.2.log -- \
+	    $(PIN) $(EQUIV_NETLISTS_RUN) $(ECO12_NETLIST) $(G1000_FLOW)/synth/$(TOP).v $(G1000_DIR)/equiv_1.2
