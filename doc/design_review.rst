@@ -313,3 +313,105 @@ The register window decode of release 1.2 was reviewed before its RTL patch, fro
      - Rebuild of releases 1.0 and 1.1 with the release 1.2 make include in place.
      - The include defines only new names and targets, so the recipes of both releases expand as before.
      - both layouts rebuilt as the same files in the release run
+
+Release 2.0 speed grade
+-----------------------
+
+The plan for the 1 GHz grade (the plan, Speed grade: release 2.0 at 1 GHz) and the paths of its trial were reviewed before any RTL change, by working the cases below against the release 1.2 RTL, the trial's reports at placement, repair and global route, and the sign-off records of release 1.2. G1 to G4 need a change to the plan or the flow before the RTL patch is written. The items marked "no fault" are cases that the plan survives.
+
+The trial that this review read had taken release 1.0's RTL, by a fault of the grade's make call (``runs/g1000_01.rst``), so the figures quoted in G1 to G4, G8 and G15 are that run's. The trial of record, on release 1.2's RTL, has no register read decode among its worst paths, since release 1.2 decodes the register window differently, and confirms G3 (81.1 ps with the SRAM pins at global route). The other findings stand as written, and the plan takes them up as S5, S6 and its notes on adders, ports and pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious (plan, flow)
+     - The trial table stops at repair, but the trial went on to global route, and there the figures are setup -72.5 ps and -4,381.7 ps TNS at SS. The worst path is ``u_host_bridge.req_addr[3]`` to ``u_csr.rsp_rdata[21]``, the register read decode (320.7 ps launch, 1,319.3 ps arrival, slews up to 227 ps on ``OA332x1`` and ``AND5x1``). It belongs to no class of the table, and none of S1 to S5 touches it. Next come ``u_csr.out_base[0]`` to ``u_stream_out.read_row[9]`` at -15.6 ps, a ripple of ten full adders for ``out_base + pointer + 1``, and the row address at -7.7 ps. The flow repairs setup only on placement estimates, and the global route stage repairs hold alone. Release 1.0 gained 57.5 ps from global route to the routed layout in ``route_15`` (-6.4 to +51.1 ps), so the register read would still miss by about 15 ps.
+     - The trial table gets a global route column and two more classes, the register read into ``rsp_rdata`` and the output ring row into ``read_row``. ``row_step`` and ``row_same`` become prefix adders like S3. The register read keeps its registers and cycle, so it is closed by setup repair on global route parasitics in the grade's settings, followed by hold repair, and by the decode of ``index`` restructured as an AND-OR of one-hot selects if repair falls short.
+     - trial run again to global route with every class at 0 ps or better there, and sign-off ``slack`` of the 2.0 configuration
+   * - G2
+     - moderate (constraints)
+     - The repair stage's own worst path (+2.8 ps, against +9.0 in the table's "all" row) and the ten worst paths of the ``path delay`` group at global route (to -25.4 ps) run from ``scan_en`` to the SE pins of ``hclk`` flops (``u_ahb_slave.address[3]``, ``u_host_bridge.payload_wdata[38]``). The flow leaves ``scan_en`` free, times it as a ``core_clk`` input at half the period (500 ps from the mean arrival, 287.2 ps after repair and 321.2 ps after global route), and bounds it into ``hclk`` by the one-period crossing limit. That leaves 213 ps, then 179 ps, for a net of about 9,000 pins, against about 255 ps at 900 MHz. Repair spends eleven SLVT repeaters on one branch. The path does not exist in ``func``, where ``scan_en`` is held at 0, and in ``shift`` it has 10 ns.
+     - A setup exception in the flow constraints from ``scan_en`` to ``hclk`` registers, with its reason written beside it (held in ``func``, timed at 10 ns in ``shift``). Hold stays timed, so R11 still holds. The plan says that this is the one constraint added besides the period.
+     - trial run again, with no ``scan_en`` path among the worst at repair or global route, and sign-off shift setup (+750.6 ps in release 1.2) and FF hold in ``shift``
+   * - G3
+     - serious (plan, flow)
+     - After the trial's global route the register clock pins see 292.6 to 344.9 ps and the SRAM pins 261.2 to 292.7 ps. That is 83.8 ps of skew over registers and macro pins, which the project's clock check limits to 80 ps, and the latest register is 5.1 ps under the 350 ps insertion limit and 7.9 ps later than in ``route_15`` (337.0 ps). The SRAMs now lead the register mean by 48.7 ps, against about 37 ps at 900 MHz. The plan says that the clock targets stand but gives no clock figure of the trial.
+     - The plan states the trial's clock figures and a target for the grade. The register spread is trimmed back to release 1.0's 44 ps (the latest leaves are in ``u_operand_select``), and the SRAM buffers of slices 2 and 3 (261 ps) are slowed so that no SRAM leads the register mean by more than about 35 ps. SRAM input hold at that lead is checked at FF.
+     - the project's clock check on the trial's global route and on the routed 2.0 layout (insertion at most 350 ps, skew at most 80 ps with macro pins) and sign-off ``clocks``
+   * - G4
+     - moderate (plan)
+     - S5 is left open, so it cannot be reviewed before the RTL changes, and the cheap fix is already spent. After repair the control-store read into ``plan_read`` has +14.8 ps and the fetch address into the macro +48.0 ps, so moving the control-store clock about 15 ps earlier would balance the two. That adds 15 ps to the skew with macro pins, which G3 already finds over the limit. A fix in logic that keeps the registers is still open. For example the plan could be computed for both values of ``forward_hit`` (the forwarded scalar register against the file's) and selected last, as S4 does for ``m_axis_tready``.
+     - S5 is written into the plan as a change of logic only, with its path and figure from the trial run again, and reviewed before its RTL. No further SRAM clock lead is taken.
+     - trial run again, class ``sequencer`` at 0 ps or better at global route, bench run ``hazards`` and the equivalence of the 2.0 RTL with release 1.2's
+   * - G5
+     - moderate (plan)
+     - S1 puts each negate bit "in the empty low columns of the next row", but row 7's bit (column 14) has no next row. Take an MSU with multiplier 0x0000. Every digit is 0, so all eight rows are 0x1FFFF with their negate bits set, and the true product is 0. With row 7's bit lost it is 0xFFFF_C000. Likewise 0x8000 times 1 gives -49,152 instead of -32,768.
+     - The plan says where row 7's bit enters the tree, as a ninth row or folded into the sign extension constant. The bench's arithmetic cases get MSU with a zero multiplier and multiplier 0x8000 with either sign of multiplicand.
+     - bench run ``arith`` with those cases, and the equivalence of the 2.0 RTL with release 1.2's
+   * - G6
+     - moderate (verification)
+     - "Proved equivalent with registers paired by name" does not hold for S1. In every release so far about 160 product bits of the multipliers have rested on random simulation in the equivalence check (``runs/release_1.0.rst``), and S1 changes exactly the logic in front of those bits. A fault that needs a rare carry pattern can pass on random patterns. For example, a final adder whose group carry into bit 24 is wrong only when bits 8 to 23 all propagate is excited by about one pattern in 65,536.
+     - S1 also gets an exhaustive bit-parallel comparison of the new product sum with release 1.2's over all 2^33 values of multiplier, multiplicand and negate (8.6e9 cases), which reach every ``partial`` state that the function uses, and a random one over any ``partial`` and ``partial_negate`` values, as scan can load them. The record states which product bits were proved and which simulated.
+     - that comparison in the 2.0 run record, and the equivalence of the 2.0 RTL with release 1.2's with the simulated bits listed
+   * - G7
+     - minor (plan)
+     - The plan cites ``runs/g1000_01.rst`` and ``make g1000-equiv``. Neither exists in the repository, so the trial figures and the proof can't be checked from the plan.
+     - The run record is written, with the global route and clock figures of G1 to G3, and the target is added to the grade's make include before the RTL patch.
+     - the run record, and ``make g1000-equiv`` in the 2.0 release run
+   * - G8
+     - minor (plan)
+     - The worst row-address path after repair and after global route starts at ``u_sequencer.is_rt_agu[1]``, not at ``is_rt_sreg``. Synthesis has folded the source case into the adder's operands, so the AGU row passes an ``AO32`` and an ``AND2`` into eight carry stages (579 to 997 ps). Synthesis also maps every ``+`` to a ripple of full adders, which the ``read_row`` path of G1 shows as well. A prefix adder written with ``+``, or placed ahead of the source selection, keeps the ripple.
+     - In S1, S2, S3 and G1 each prefix adder is written out as generate and propagate logic, and in S3 the sum is a signal of its own with the four-way source selection after it.
+     - trial run again, classes ``row_address``, ``multiplier`` and ``accumulator``, with no ``FAx1`` carry chain on their worst paths
+   * - G9
+     - minor (plan)
+     - S4 says that ``read_req``'s next value comes from state alone. It also depends on ``read_grant`` (the bank arbiter's ``sout_grant``, which is combinational from the registered requests and rows of the sequencer, both streams and ``read_req`` itself) and on ``staged``. The split on ``m_axis_tready`` is still exact, because ``send`` is its only use. The register is ``read_req$_SDFF_PP0_``, and since the kit has no flop with a synchronous reset, the reset by ``rst`` or ``out_restart`` is a gate in front of D. The port path is then the select and that gate.
+     - The plan's wording is corrected, and it states that the reset term stays after the select, or goes into both halves.
+     - trial run again, class ``m_axis_tready``, and a directed bench case that restarts the output ring while ``m_axis_tready`` toggles, with the equivalence of the 2.0 RTL with release 1.2's
+   * - G10
+     - minor (plan)
+     - "Cycle for cycle at every port" can't hold at the scan and AHB ports. The chains are stitched by location after global placement and regrouped by clock leaf, so the 2.0 chains can hold other flops in another order, and ``scan_out`` then differs from release 1.2's in every shift. The AHB wait states follow the crossing (interface specification, Host accesses), which is shorter in ``hclk`` cycles with a faster ``core_clk``.
+     - The plan says that the stream ports and every register keep release 1.2's behaviour cycle for cycle, that AHB responses and data are the same with wait states set by the crossing, and that the chains and their patterns are new with the 2.0 netlist.
+     - scan shift simulation through every chain of the 2.0 netlist, and release 1.2's bench on the 2.0 RTL and netlists at 1.000 ns
+   * - G11
+     - minor (plan, flow)
+     - The plan says that pins and abstract are release 1.0's but not how. Every pin except ``core_clk`` and ``core_rst_n`` is placed by the pin placer within its edge region, from the netlist of the run. The only comparison with release 1.0 (``make check-handoff-same-abstract``) runs at hand-off, after the whole flow, so a moved pin is found last.
+     - The grade places each pin at release 1.0's location by query, or runs the abstract and pin order comparison right after the floorplan in CI.
+     - abstract and pin order comparison on the 2.0 floorplan and at hand-off
+   * - G12
+     - no fault
+     - Cycle behaviour of S1 to S4 at reset, stall, loop end, ``out_restart`` and scan. All four are combinational. They add or remove no register, no clock gate and no enable, so ``rt_row`` still loads on ``issue``, a stall holds every register as before, and every gate still takes ``scan_en``. In four-state simulation ``product`` and the accumulators are unknown during reset in both RTLs, since they have no reset and the accumulator gates open with ``rst``. ``acc_saturated`` and ``read_req`` are reset, and ``ac_accumulate`` is reset, so ``ac_accumulate && acc_overflow`` is 0 after reset in both. A hand-written adder is less pessimistic than ``+``, never more.
+     - None.
+     - ``make check-reset``, ``make check-scan`` and sign-off ``gatesim`` on the 2.0 netlist
+   * - G13
+     - no fault
+     - Where ``m_axis_tready`` goes. It is used only in ``send``, which feeds ``read_req`` (S4), ``main_valid``, ``spare_valid``, ``ready`` and the enables of the eight port gates (``main_load``, ``spare_load``). The queue's ``move`` and ``accept`` depend on ``ready``, a register. The gate enables have +88.3 ps after repair with 116.4 ps of cells, and those three registers are one multiplexer from ``send``.
+     - None.
+     - trial classes ``m_axis_tready`` and ``clock_gate_enable`` at global route, and the sign-off port budgets
+   * - G14
+     - no fault
+     - Other classes at 1.000 ns after repair. ``s_axis`` inputs have +202.4 ps behind the 400 ps budget, the crossings +669.5 and +699.4 ps against the one-period bound, write-back +60.6 ps and the AHB inputs +1,131.5 ps. Figures through the SRAMs carry the 10% derate of their typical-only view and are estimates, as the plan says under Memories.
+     - None.
+     - sign-off ``slack`` and port budgets of the 2.0 configuration
+   * - G15
+     - no fault
+     - Hold at FF with more SLVT. An ``SDFHx1`` at FF (10 ps slew, 1.44 fF) has 32.6 ps clock-to-QN in LVT and 28.4 ps in SLVT, so a scan hop from a flop that repair swaps to SLVT (``req_addr[3]`` in the trial is one) loses about 4 ps of release 1.2's +5.4 ps. The flow repairs hold after every setup repair, and the trial ends at +5.7 ps at FF with 733 hold buffers (892 in ``route_15``). The SLVT share is 14.8%, under the 25% limit.
+     - None, as long as the setup repair added for G1 is followed by hold repair.
+     - sign-off hold at FF in both modes, and the project's clock check for the SLVT share
+   * - G16
+     - no fault
+     - IR drop and power. Release 1.2 has 110.6 mW and 2.24%. Raising all of the power by 1,111/1,000 is pessimistic, because the 51 mW of the macros is a fixed figure, and it gives 122.9 mW. SLVT leaks more at SS and 100 C (``INVx1``: 38.8 nW against 6.2 nW). About 2,400 more SLVT cells at 14.8%, or 7,100 at 25%, add 0.3 to 0.9 mW even at four times an ``INVx1`` each. That gives at most 124 mW and 2.51%, under 3%. The plan's "leakage unchanged" is loose but does not matter.
+     - None.
+     - sign-off ``ir`` and ``power`` of the 2.0 layout (estimates, as the macro powers are given figures)
+   * - G17
+     - no fault
+     - Throughput. The grade keeps every cycle of release 1.2 at the stream ports and in the sequencer, so the FIR workload takes the same cycles, 0.9697 SIMD operations per cycle.
+     - None.
+     - bench run ``workload`` on the 2.0 RTL (``FIGURE simd_ops_per_cycle``, goal 0.9)

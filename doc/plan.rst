@@ -259,3 +259,103 @@ Sizing
 ------
 
 The one sizing parameter is ``LANES``, planned at 8. It takes the values 8 and 4 only: a lane count between them leaves a lane without its I/Q partner or a word that does not divide the row, and an elaboration check rejects other values. ``LANES`` is set after the first synthesis and placement, on the synthesized count plus the flow's additions measured there, to come nearest the planned 50,000 cells. The decision and both counts are recorded in ``runs/``.
+
+Speed grade: release 2.0 at 1 GHz
+---------------------------------
+
+Release 2.0 is release 1.2's function, cycle for cycle at every port, with ``core_clk`` at 1.000 ns at SS (0.63 V, 100 C) with 5% OCV. Every other target stands as above: ``hclk`` at 3.333 ns, scan shift at 10 ns, the uncertainties, the port budgets in ps, at most 350 ps of insertion and 80 ps of skew, the 283.50 x 226.80 um die, signals on M1 to M7, 3% static drop per rail, at most 25% SLVT instances, the three manufacturability rules and 0.9 SIMD operations per cycle. It drops into the 900 MHz grade's slot, so its outline, pins, pin order and LEF abstract are release 1.0's. ``ID`` keeps ``REVISION`` 0x03 (``interface.rst``, Revisions).
+
+Constraints. ``constraints/grade_1000.sdc`` sets ``core_clk``'s functional period to 1000 ps and is read ahead of ``constraints/rawang_dsp.sdc``, whose functional period, crossing bound and reset bound follow it. Nothing else in the constraints changes, so the budgets of both grades are the same figures.
+
+Sources. The 2.0 RTL is release 1.2's RTL with ``g1000/rtl.patch`` applied; the build writes it to ``build/g1000/src/rtl`` as plain source files, and the hand-off carries those files. Release 1.2's bench, model and cases run on it unchanged.
+
+Trial
+~~~~~
+
+Run ``g1000_01`` (``runs/g1000_01.rst``) took release 1.2's RTL unchanged through synthesis, placement, the tree, repair and global route at 1.000 ns with release 1.0's flow settings. The worst setup path of each class at SS in the ``func`` mode (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - class
+     - placed
+     - repair
+     - global route
+     - what the path is
+   * - product sum (``u_mac_lane.product``)
+     - +8.0
+     - -57.2
+     - -57.0
+     - 16 rows of the Booth products and their negate bits, summed by synthesis as a 20-stage ripple (911 ps of cells)
+   * - ``m_axis_tready`` to ``u_stream_out.read_req``
+     - +18.1
+     - -10.5
+     - -24.5
+     - 560 ps of port budget, then the held-word count and its compare (330 ps of cells)
+   * - control-store read into the split plan
+     - +15.7
+     - +10.7
+     - -15.3
+     - the macro's 240 ps clock-to-output, the scalar register multiplexer, the relative word address and the plan's compares
+   * - accumulator
+     - +2.6
+     - +26.6
+     - +8.5
+     - bank multiplexer, clear, 41-bit add and saturation
+   * - row address (``u_sequencer.rt_row``)
+     - +77.7
+     - +56.1
+     - +24.5
+     - the 16-way scalar register multiplexer and a 10-bit ripple adder
+   * - control-store address
+     - +61.5
+     - +80.4
+     - +45.3
+     - fetch address into the macro, which the early SRAM clock costs
+   * - write-back, clock gate enables, ``s_axis_*`` inputs, crossings
+     - +91.2 or more
+     - +109.1 or more
+     - +81.1 or more
+     -
+
+At global route the registers spread over 45.2 ps, and with the SRAM pins over 81.1 ps, since the SRAMs lead the register mean by 40 ps. That is over the 80 ps limit. The latest register is clocked at 339.9 ps, inside 350 ps.
+
+Changes
+~~~~~~~
+
+Each change is made where its path is caused, keeps release 1.2's registers, their names and their next-state functions, and is proved equivalent to release 1.2's RTL with registers paired by name (``make g1000-equiv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 68
+
+   * - id
+     - unit
+     - change and path
+   * - S1
+     - ``mac_lane``
+     - The product sum is built as a carry-save tree of full adders over the Booth rows, with each negate bit placed in the empty low columns of the next row, and ends in a parallel-prefix adder. It takes the 20-stage ripple off the product path.
+   * - S2
+     - ``mac_lane``
+     - The accumulator's 41-bit add becomes a parallel-prefix adder, with the bank multiplexer and the clear ahead of it as before.
+   * - S3
+     - ``sequencer``
+     - The row address sum ``sreg + row`` becomes a 10-bit parallel-prefix adder behind the scalar register multiplexer.
+   * - S4
+     - ``stream_out``
+     - ``read_req``'s next value is computed for both values of ``m_axis_tready`` from everything else (state, the bank grant and the staging flag), and the port selects between the two ahead of the reset gate before the register. The port's path is then one multiplexer and that gate deep.
+   * - S5
+     - ``sequencer``
+     - The split plan after the control-store read is computed for both values of ``forward_hit`` (the scalar register forwarded from the word at issue, or the register file's) and selected last, so that the forwarding compare runs beside the word address instead of ahead of it.
+   * - S6
+     - ``stream_out``
+     - The output ring's ``out_base + pointer`` and ``out_base + pointer + 1`` into ``read_row`` become prefix adders, found as a ripple in the review of the first trial.
+
+Each prefix adder is written out as generate and propagate logic (``prefix_adder``), since synthesis maps any ``+`` to a ripple of full adders, and in S3 the sum is a signal of its own with the source selection after it. In S1 the negate bit of the last row has no next row, so it enters the tree as a row of its own.
+
+The stream ports and every register keep release 1.2's behaviour cycle for cycle. AHB responses and data are the same, with wait states set by the crossing, which is shorter in ``hclk`` cycles with the faster ``core_clk``. The scan chains are stitched again from the 2.0 netlist, so their contents and patterns are new.
+
+The flow keeps release 1.0's floorplan, pins, macro places and clock plan. The pins are placed by the same constraints, and ``make g1000-check-pins`` compares the 2.0 floorplan's pins with release 1.0's as soon as both exist. The control-store macros keep their early clock, which the fetch address path pays for with its spare time, but the SRAM lead is trimmed so that the skew with the SRAM pins stays inside 80 ps. Repair may use SLVT cells up to the limit of 25%, and the hold margin at FF is kept, since more SLVT shortens the fast paths.
+
+Power at 1 GHz rises with the clock: switching power by 11% for the same work per cycle, leakage unchanged. The static drop of release 1.2 is therefore expected to rise by about a tenth, well inside 3%, and is measured by the sign-off of the 2.0 layout.

@@ -1,6 +1,7 @@
 # Worst setup path of each path class at SS in the functional mode, from a placed or a routed
 # database: CLASS_STAGE names the stage, CLASS_TIMING how it is timed (ideal: wire estimates and
-# ideal clocks, for placement; tree: wire estimates and propagated clocks; spef: CLASS_SPEF).
+# ideal clocks, for placement; tree: wire estimates and propagated clocks; groute: the stage's
+# guides; spef: CLASS_SPEF).
 # One report a class, read by scripts/path_record.py.
 
 source flow/settings.tcl
@@ -23,12 +24,18 @@ switch $::env(CLASS_TIMING) {
     tree {
         load_tree_stage $stage
     }
+    groute {
+        load_tree_stage $stage
+        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+        read_guides $::build_dir/$stage.guide
+        estimate_parasitics -global_routing
+    }
     ideal {
         load_stage $stage
         set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
         estimate_parasitics -placement
     }
-    default { error "class record: CLASS_TIMING is ideal, tree or spef" }
+    default { error "class record: CLASS_TIMING is ideal, tree, groute or spef" }
 }
 foreach source $::env(CLASS_MODE_SDC) { read_sdc $source }
 

@@ -50,3 +50,5 @@ signoff_10,signoff,31.4,0.0,5.0,,0,7419.9,45118,whole sign-off of eco_07 with --
 eco_08,gds,15.5,0.0,6.8,,0,7420.1,45120,release 1.2 ECO as eco_07 with a new route stage: touched nets routed in a scratch design with every other net held as special wiring (113 nets freed over new pins, 19 with stubs, 94 near 2 markers) and spliced back with a word-for-word check; 0 markers; repair added 5 cells; 489 nets rerouted against the bound of 1124 (runs/eco_08.rst)
 signoff_11,signoff,31.0,0.0,5.4,,,7420.1,45120,whole sign-off of eco_08 with --record in the working tree; cut off by the machine's shutdown about 54 minutes in with the checks that had ended passing; figures recorded; no verdict (runs/signoff_11.rst)
 release_1.2b,signoff,31.0,0.0,5.4,,0,7420.1,45120,make signoff and make handoff from a clean checkout of df2bd95 with the lock beside it: all three layouts rebuilt as the same files; SIGNOFF PASS rawang_dsp-eco12 (nets rerouted 489 of at most 1124) and rawang_dsp; SIGNOFF OPEN rawang_dsp-eco on its pending goal; own and hand-off checks pass; 2 h 12 min (runs/release_1.2.rst)
+g1000_00,groute,-72.5,-4381.7,,,,,,failed trial: the 1 GHz build passed release 1.0's RTL to synthesis through an exported file list; placed at -108.1 ps (runs/g1000_01.rst)
+g1000_01,groute,-57.0,-761.3,6.0,0,,7402.5,44676,trial: release 1.2's RTL at 1.000 ns with release 1.0's flow; product sum -57.0 ps and m_axis_tready -24.5 ps at global route; skew with SRAM pins 81.1 ps (runs/g1000_01.rst)
