@@ -17,20 +17,23 @@ G1000_SETTINGS ?= $(wildcard g1000/settings.tcl)
 # Release 1.2's sources (release 1.0's with the 1.1 and 1.2 patches), kept as the reference of
 # the equivalence in $(G1000_REF); then the speed grade's RTL change and its design.json, and
 # the cases written again by the model. The bench, the model and the cases are release 1.2's.
+# The copy is written aside and synchronized by content, so that runs beside each other never
+# see a file missing or rewritten with the same text.
 g1000-src:
-	rm -rf $(G1000_SRC) $(G1000_REF)
-	mkdir -p $(G1000_SRC) $(G1000_REF)
-	cp -r rtl tb model tests design.json $(G1000_SRC)/
-	for patch in $(ECO_PATCHES) $(ECO12_PATCHES); do \
-	    patch -s -p1 -d $(G1000_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cp -r $(G1000_SRC)/rtl $(G1000_SRC)/design.json $(G1000_REF)/
-	python3 scripts/relocate_design.py $(G1000_REF)/design.json $(G1000_REF)
-	for patch in $(G1000_RTL_PATCH) g1000/design.patch; do \
-	    patch -s -p1 -d $(G1000_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/relocate_design.py $(G1000_SRC)/design.json $(G1000_SRC)
-	cd $(G1000_SRC) && python3 model/gen_cases.py --out tests/cases > /dev/null
+	@mkdir -p $(G1000_DIR)
+	set -e; work=$$(mktemp -d $(G1000_DIR)/src.XXXXXX); \
+	mkdir -p $$work/src $$work/ref; \
+	cp -r rtl tb model tests design.json $$work/src/; \
+	for patch in $(ECO_PATCHES) $(ECO12_PATCHES); do patch -s -p1 -d $$work/src --no-backup-if-mismatch < $$patch; done; \
+	cp -r $$work/src/rtl $$work/src/design.json $$work/ref/; \
+	python3 scripts/relocate_design.py $$work/ref/design.json $(G1000_REF); \
+	for patch in $(G1000_RTL_PATCH) g1000/design.patch; do patch -s -p1 -d $$work/src --no-backup-if-mismatch < $$patch; done; \
+	python3 scripts/relocate_design.py $$work/src/design.json $(G1000_SRC); \
+	(cd $$work/src && python3 model/gen_cases.py --out tests/cases > /dev/null); \
+	mkdir -p $(G1000_SRC) $(G1000_REF); \
+	rsync -a --checksum --delete $$work/src/ $(G1000_SRC)/; \
+	rsync -a --checksum --delete $$work/ref/ $(G1000_REF)/; \
+	rm -rf $$work
 
 # Release 1.2's bench on the 2.0 RTL, as the sign-off command runs it, and the model's own tests
 g1000-function: g1000-src
@@ -68,3 +71,9 @@ g1000-equiv: eco12-synth g1000-flow-synth
 	python3 scripts/stage.py --stamps $(G1000_DIR)/stamps equiv-1.2 --inputs $(ECO12_NETLIST) $(G1000_FLOW)/synth/$(TOP).v $(TOOL_FILES) $(TOOL_FILES_ECO12) \
 	    scripts/remove_port.py --log $(G1000_DIR)/logs/equiv_1.2.log -- \
 	    $(PIN) $(EQUIV_NETLISTS_RUN) $(ECO12_NETLIST) $(G1000_FLOW)/synth/$(TOP).v $(G1000_DIR)/equiv_1.2
+
+# Unit benches of the grade's new logic, on the 2.0 sources
+.PHONY: g1000-unit
+g1000-unit: g1000-src
+	$(PIN) bash tests/unit/g1000_mac/run.sh
+	$(PIN) bash tests/unit/g1000_seq/run.sh

@@ -1,0 +1,5 @@
+# Flow settings of the 1 GHz grade, read over flow/settings.tcl
+
+# Clock tree. An LVT buffer at each SRAM clock pin trims the SRAMs' lead on the registers, which
+# the SLVT buffer of the 900 MHz grade left at 40 ps, over the skew limit with the SRAM pins.
+set macro_buffer_cell BUFx4_ASAP7_75t_L
