@@ -19,7 +19,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - cluster clock, 900 MHz
+     - cluster clock, 900 MHz (releases 1.x) or 1 GHz (release 2.0)
    * - ``core_rst_n``
      - in
      - async
@@ -273,6 +273,9 @@ Revisions
    * - 1.2
      - 0x03
      - offsets 0x100 to 0xFFF are unlisted: they read 0 and ignore writes with OKAY (Register window decode)
+   * - 2.0
+     - 0x03
+     - none: release 1.2's function with ``core_clk`` at up to 1 GHz (the 1 GHz speed grade), so ``ID`` reads as in release 1.2; AHB wait states follow the faster crossing
 
 Sequencer control
 -----------------
