@@ -61,6 +61,8 @@ set classes [list \
     accumulator [list -to [cells_matching {u_mac_lane\.acc_(zero|one)_}]] \
     write_back [list -to [cells_matching {u_mac_lane\.result\[}]] \
     row_address [list -to [cells_matching {^u_sequencer\.rt_row\[}]] \
+    register_read [list -to [cells_matching {^u_csr\.rsp_}]] \
+    output_ring_row [list -to [cells_matching {^u_stream_out\.read_row\[}]] \
     sequencer [list -to [cells_matching {^(u_sequencer|u_hazard|u_agu|u_scalar_rf|u_control_store|u_bank_arbiter)\.}]] \
     sram_read [list -from $macros] \
     sram_write [list -to $macros] \

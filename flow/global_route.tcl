@@ -18,6 +18,10 @@ global_route_clocks_first $clock_nets -congestion_report_file $reports/8_groute_
 # the moved and new cells are routed in place.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# A grade that misses on placement estimates repairs setup again on the guides' parasitics.
+if {[info exists groute_setup_margin]} {
+    repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap
+}
 repair_timing -hold -hold_margin $hold_margin
 apply_padding
 detailed_placement
