@@ -52,3 +52,6 @@ signoff_11,signoff,31.0,0.0,5.4,,,7420.1,45120,whole sign-off of eco_08 with --r
 release_1.2b,signoff,31.0,0.0,5.4,,0,7420.1,45120,make signoff and make handoff from a clean checkout of df2bd95 with the lock beside it: all three layouts rebuilt as the same files; SIGNOFF PASS rawang_dsp-eco12 (nets rerouted 489 of at most 1124) and rawang_dsp; SIGNOFF OPEN rawang_dsp-eco on its pending goal; own and hand-off checks pass; 2 h 12 min (runs/release_1.2.rst)
 g1000_00,groute,-72.5,-4381.7,,,,,,failed trial: the 1 GHz build passed release 1.0's RTL to synthesis through an exported file list; placed at -108.1 ps (runs/g1000_01.rst)
 g1000_01,groute,-57.0,-761.3,6.0,0,,7402.5,44676,trial: release 1.2's RTL at 1.000 ns with release 1.0's flow; product sum -57.0 ps and m_axis_tready -24.5 ps at global route; skew with SRAM pins 81.1 ps (runs/g1000_01.rst)
+g1000_02,groute,-101.8,,,,,,,2.0 RTL with S1 to S6 and a one-hot register read; placed +17.1 ps; register read -101.8 ps at global route (rewrite dropped); stopped in detailed route (runs/g1000_02.rst)
+g1000_03a,groute,0.7,0.0,7.4,0,,7803.6,49581,2.0 RTL with release 1.2's register read and setup repair at global route; every func class met (worst +12.4 ps); skew 73.4 ps; latest register 351.1 ps (runs/g1000_02.rst)
+g1000_03b,groute,7.1,0.0,8.5,0,,7719.7,48239,as g1000_03a with release 1.2's row address text; placed -61.7 ps; skew 85.4 ps and latest register 365.4 ps at global route (runs/g1000_02.rst)

@@ -8,6 +8,8 @@ The picture, made by `make eco12-picture` from the layout of run `eco_08`, shows
 
 **Status: release 1.2 is signed off (`SIGNOFF PASS rawang_dsp-eco12`); release 1.1 is not signed off, because its ECO goal on rerouted nets was missed; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_08` (`runs/eco_08.rst`). A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The route stage holds every other net as special wiring in a scratch design and splices the routed nets' wiring back, checked word for word, so that the ECO reroutes 489 nets against the bound of 1,124 that was derived before the first route (`runs/eco_05.rst`). The release run of commit df2bd95 (`runs/release_1.2.rst`) rebuilt all three layouts from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it, and `make handoff` wrote the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`).
 
+**Release 2.0, the 1 GHz speed grade, is in progress and not signed off.** It is release 1.2's function with `core_clk` at 1.000 ns at SS and every other target unchanged, in release 1.0's outline and pins (`doc/plan.rst`, Speed grade). Its RTL is release 1.2's with `g1000/rtl.patch`: a carry-save product sum and prefix adders where synthesis had chosen ripples, `read_req` worked out for both values of `m_axis_tready`, and the split plan for both forward decisions. Release 1.2's bench passes on it with coverage and mutants, its unit benches pass, and its synthesized netlist is proven equal to release 1.2's register by register (`make g1000-equiv`). The trial (`runs/g1000_01.rst`) missed by 57 ps at global route. Run `g1000_03a` (`runs/g1000_02.rst`) meets setup in every class at global route with a skew of 73.4 ps. Its routed layout, sign-off and hand-off are the next steps.
+
 Release 1.1's missed goal, plainly: its ECO rerouted 3,101 nets against its own bound of 1,100, because the router moved the wires of untouched nets to make way for the new ones (`runs/eco_04.rst`). Its row in `signoff/pending` and its bound stand as they were, and release 1.2 is built on its layout.
 
 ## Targets
@@ -43,6 +45,7 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 
 ## What is open
 
+- Release 2.0 is not signed off: it has no routed layout, sign-off run or hand-off views yet, and no release run. At global route of `g1000_03a` its latest register is clocked 1.1 ps past the 350 ps insertion limit on wire estimates (`runs/g1000_02.rst`). The design review of its plan is in `doc/design_review.rst`, Release 2.0 speed grade; the product sum's proof against release 1.2 rests on the netlist equivalence, and no exhaustive comparison of it was run.
 - Release 1.1 is not signed off, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout and replaces it.
 - The earlier 1.2 layouts `eco_05` and `eco_07` missed the nets-rerouted bound (1,534 and 1,665), since the router moved untouched neighbours; their records stay (`runs/eco_05.rst`, `runs/eco_07.rst`). `eco_08` meets it with the held route.
 - The 1.2 bench checks the decode at six pages of every listed register and the other unlisted offsets at one page each; the model's tests cover every unlisted offset. An output-ring restart by a write of the register's own value at an alias would not be seen, since `OUT_COUNT` stays 0 in the case. The sign-off allows 12 bench runs and release 1.1 used them all, so the decode case is played after `host` in the `host` run, and the second `hclk` phase of the flag timing runs inside `sat_flags`. In a simulation without delays every phase that keeps the clock edges apart gives an access the same core cycle, so the second phase guards the bench more than the design. These and the older gaps are listed in `tests/cases/README.rst` of the patched copy.
@@ -58,13 +61,17 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of CI: model tests, the unit benches, the sign-off bench with coverage and mutants, the same of the release 1.2 patches on the copy that holds the 1.1 patches too (`eco12-function`), the flow through global placement and scan stitching with its checks, equivalence of the stitched netlist with the RTL, the early sign-off, and the project's own scan, reset and rule checks with their bad inputs |
+| `make ci` | the test command of CI: model tests, the unit benches, the sign-off bench with coverage and mutants, the same of the release 1.2 patches on the copy that holds the 1.1 patches too (`eco12-function`), the same of release 2.0 with its unit benches, its equivalence with release 1.2 and its pin comparison, the flow through global placement and scan stitching with its checks, equivalence of the stitched netlist with the RTL, the early sign-off, and the project's own scan, reset and rule checks with their bad inputs |
 | `make signoff` | rebuilds the release 1.0 layout, the release 1.1 ECO on it and the release 1.2 ECO on that to GDS, and runs the whole sign-off and the project's own checks on each (`signoff-base`, `signoff-eco`, `signoff-eco12`), each sign-off beside the layouts still building (`scripts/signoff_releases.sh`); `SIGNOFF_FLAGS=--record` on a layout's first run, `SIGNOFF_FLAGS_ECO12` for release 1.2 alone |
 | `make eco-gds` | the release 1.1 ECO alone: patches, synthesis, cone transfer, placement, route, clear, repair, fill and GDS on the routed release 1.0 database (`doc/eco_1.1.rst`) |
 | `make eco12-gds` | the release 1.2 ECO alone: patches, synthesis, point search, equivalence before placement, placement, route, clear, repair, fill and GDS on the routed release 1.1 database (`doc/eco_1.2.rst`) |
 | `make eco-function`, `make eco12-function` | the patched model tests and the sign-off's bench, coverage and mutants of the 1.1 or the 1.2 configuration |
 | `make eco12-decode-mutants` | the 1.2 bench on four hand mutants of the new write decode, each of which must fail it |
 | `make unit` | the unit benches of the sequencer, datapath, row slices and host interface (`tests/unit/`) |
+| `make g1000-flow-gds` (any flow target after `g1000-flow-`) | release 2.0's layout: its sources in `build/g1000/src` (release 1.2's with `g1000/rtl.patch`), the 1 GHz constraints and the grade's settings, in `build/g1000/flow` |
+| `make g1000-function`, `make g1000-unit`, `make g1000-equiv` | release 1.2's bench with coverage and mutants on the 2.0 RTL, the unit benches of the new logic, and the register-by-register equivalence of the 2.0 and 1.2 synthesized netlists |
+| `make g1000-check-pins` | the pins of the 2.0 floorplan against release 1.0's (`g1000-check-pins-bad` shows it failing on a moved pin) |
+| `make class-record` | the worst setup path of each path class on a stage (`CLASS_STAGE`, `CLASS_TIMING` ideal, tree, groute or spef) |
 | `make handoff` | the hand-off views of release 1.2: GDS, LEF abstract, Liberty of both modes at SS and FF, netlist, SPEF, SDC and the pin order, with the checks of the abstract, the models and the GDS, and the comparison of the abstract and pin order with release 1.0's (`doc/handoff.rst`) |
 | `make timing-record` | the worst paths at SS and FF, the hold buffers by class and the insertion of the routed layout, for the run records |
 | `make eco12-picture`, `make eco-picture` | the picture above, and the release 1.1 layout with its ECO's cells marked |
