@@ -61,8 +61,12 @@ synth:
 	$(SYNTH_LOG_CHECK) $(LOGS)/synth.log
 
 # Layout stages, each from the database of the one before
+# A speed grade copies its pins from PIN_REFERENCE_DEF, release 1.0's floorplan.
+PIN_REFERENCE_DEF ?=
+export PIN_REFERENCE_DEF
+
 floorplan: synth
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) floorplan --env DONT_USE_CELLS --inputs $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(STAGE) floorplan --env DONT_USE_CELLS --inputs $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl $(PIN_REFERENCE_DEF) \
 	    --outputs $(FLOW_DIR)/1_floorplan.odb --log $(LOGS)/1_floorplan.log -- $(PIN) $(PNR_RUN) flow/floorplan.tcl
 
 scan: floorplan

@@ -141,11 +141,49 @@ place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$
 place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$core_left + 1.2}] 0.0] \
     -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region "left:$band_bottom-$band_top"
-set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region "right:$band_bottom-$band_top"
-set_io_pin_constraint -pin_names [get_ports {hclk hresetn h* scan_*}] \
-    -region "bottom:[expr {$core_left + 2.4}]-$host_end"
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A speed grade drops into the same slot, so it copies every signal pin of the reference
+# floorplan (PIN_REFERENCE_DEF) instead of placing its own, whose places follow the netlist.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set handle [open $def_file]
+    set text [read $handle]
+    close $handle
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < 0} { error "copy_pins: no PINS section in $def_file" }
+    set copied 0
+    foreach entry [regexp -all -inline -- {- [^;]*;} [string range $text $start $end]] {
+        if {[string match "*+ SPECIAL*" $entry]} continue
+        if {![regexp {^- (\S+) } $entry -> name]} { error "copy_pins: unreadable entry $entry" }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
+            ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N } $entry -> status x y]} {
+            error "copy_pins: pin $name has no shape or no north-facing place"
+        }
+        set bterm [$block findBTerm [string map {\\ {}} $name]]
+        if {$bterm eq "NULL"} { error "copy_pins: no port $name here" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+        incr copied
+    }
+    puts "copy_pins: $copied pins from $def_file"
+}
+
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+    copy_pins $::env(PIN_REFERENCE_DEF)
+} else {
+    set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region "left:$band_bottom-$band_top"
+    set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region "right:$band_bottom-$band_top"
+    set_io_pin_constraint -pin_names [get_ports {hclk hresetn h* scan_*}] \
+        -region "bottom:[expr {$core_left + 2.4}]-$host_end"
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Reserved tracks
 reserve_tracks

@@ -46,9 +46,10 @@ g1000-function: g1000-src
 G1000_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(G1000_SRC)/design.json'))['files']))" 2>/dev/null)
 G1000_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G1000_FLOW) DESIGN=$(G1000_SRC)/design.json \
     RTL_FILES='$(G1000_RTL)' RTL_INCLUDES= SDC='$(G1000_SDC)' GRADE_SETTINGS='$(G1000_SETTINGS)' \
-    SIGNOFF_CONFIG=$(G1000_CONFIG) CHECKS_DIR=build/checks/g1000
+    SIGNOFF_CONFIG=$(G1000_CONFIG) CHECKS_DIR=build/checks/g1000 PIN_REFERENCE_DEF=$(FLOW_DIR)/1_floorplan.def
 
-g1000-flow-%: g1000-src
+# Every flow target of the grade waits for release 1.0's floorplan, whose pins it copies.
+g1000-flow-%: g1000-src floorplan
 	$(if $(strip $(G1000_RTL)),,$(error no RTL files in $(G1000_SRC)/design.json))
 	$(G1000_MAKE) $*
 
