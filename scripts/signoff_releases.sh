@@ -50,6 +50,8 @@ layout_on() {
     echo "=== $target done at $(elapsed)"
 }
 
+# Release 2.0 copies its pins from release 1.0's floorplan, so that comes first.
+layout floorplan || exit 1
 layout_on g1000-flow-gds "$other_cpus" & grade=$!
 layout gds || exit 1
 grade_built=1
