@@ -55,3 +55,4 @@ g1000_01,groute,-57.0,-761.3,6.0,0,,7402.5,44676,trial: release 1.2's RTL at 1.0
 g1000_02,groute,-101.8,,,,,,,2.0 RTL with S1 to S6 and a one-hot register read; placed +17.1 ps; register read -101.8 ps at global route (rewrite dropped); stopped in detailed route (runs/g1000_02.rst)
 g1000_03a,groute,0.7,0.0,7.4,0,,7803.6,49581,2.0 RTL with release 1.2's register read and setup repair at global route; every func class met (worst +12.4 ps); skew 73.4 ps; latest register 351.1 ps (runs/g1000_02.rst)
 g1000_03b,groute,7.1,0.0,8.5,0,,7719.7,48239,as g1000_03a with release 1.2's row address text; placed -61.7 ps; skew 85.4 ps and latest register 365.4 ps at global route (runs/g1000_02.rst)
+g1000_04,gds,6.3,0.0,7.4,0,0,7780.8,48879,2.0 layout with release 1.0's pins copied: every func class met on extracted wires (worst +11.5 ps row address, +13.8 ps product sum); skew 67.1 ps with SRAM pins; latest sink 337.7 ps; 0 router markers (runs/g1000_04.rst)
