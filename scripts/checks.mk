@@ -78,7 +78,7 @@ check-rules-bad: place
 # Clock tree of core_clk and the SLVT share
 check-clock:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call LAYOUT_CHECK,CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(SDC) $(CLOCK))
+	@$(call LAYOUT_CHECK,CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC='$(SDC)' $(CLOCK))
 
 check-clock-bad:
 	@mkdir -p $(CHECKS_DIR)

@@ -110,8 +110,8 @@ def trace_chain(index, ports, instances, aliases, drivers):
             members.append(name)
             inversions += pin == "QN"
             net = pins["SI"]
-        elif set(pins) == {"A", "Y"} and re.match(r"(BUF|HB|INV)", master):
-            inversions += master.startswith("INV")
+        elif set(pins) == {"A", "Y"} and re.match(r"(BUF|HB|INV|CKINVDC)", master):
+            inversions += master.startswith(("INV", "CKINVDC"))
             net = pins["A"]
         else:
             raise ValueError(f"passes through {master} {name}")
