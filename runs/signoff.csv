@@ -41,3 +41,17 @@ rawang_dsp-eco12,setup_slack_ns,0.030957
 rawang_dsp-eco12,synth_cells,37007
 rawang_dsp-eco12,timed_endpoints,42538
 rawang_dsp-eco12,wire_length_um,1.1494e+06
+rawang_dsp_g1000,bench_simd_ops_per_cycle,0.9697
+rawang_dsp_g1000,cell_area_um2,7780.84
+rawang_dsp_g1000,core_area_um2,63078.9
+rawang_dsp_g1000,die_area_um2,64297.8
+rawang_dsp_g1000,excepted_endpoints,726
+rawang_dsp_g1000,exceptions,9
+rawang_dsp_g1000,hold_slack_ns,0.006736
+rawang_dsp_g1000,max_delays_ns,1
+rawang_dsp_g1000,period_ns,1
+rawang_dsp_g1000,power_mw,117.194
+rawang_dsp_g1000,setup_slack_ns,0.020697
+rawang_dsp_g1000,synth_cells,39858
+rawang_dsp_g1000,timed_endpoints,42538
+rawang_dsp_g1000,wire_length_um,1.15906e+06
