@@ -152,3 +152,39 @@ Hand-off views
 --------------
 
 The hand-off is the GDS, a LEF abstract with the reserved bands, Liberty timing models of both modes at the slow and fast corners, the final netlist, SPEF, the SDC of both modes and the pin order. The models are pessimistic by up to 17.6 ps on the AHB inputs against flat timing in OpenSTA, because the router that writes them treats tied gate inputs as switching together, and they agree within 2 ps elsewhere (``doc/handoff.rst``). The SoC must apply the block's 5% derates to the model cell and set its own bound on ``core_rst_n``, which the models leave out, and must supply the SRAM layouts. ``make handoff`` builds them into ``build/handoff/``, and ``handoff.rst`` says how each is made and what is checked. From release 1.1 the views are built from the layout of the ECO on ``route_15`` (``doc/eco_1.1.rst``). Its LEF abstract and pin order are those of release 1.0, so the SoC's floorplan is unchanged, and the netlist, SPEF, timing models and GDS are new.
+
+The 1 GHz grade
+---------------
+
+Release 2.0 is the same block for the SoC's faster part, with ``core_clk`` at up to 1 GHz. It takes the same slot: the outline, the pins, the pin order, the reserved bands and the LEF abstract are release 1.0's, so the SoC's floorplan and its routing around the block stay as they are. What changes for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - 900 MHz grade (release 1.2, ``eco_08``)
+     - 1 GHz grade (release 2.0, ``g1000_04``)
+   * - ``core_clk`` period
+     - 1.111 ns
+     - 1.000 ns; the crossings and ``core_rst_n`` are bounded by one period, 1.000 ns
+   * - ``hclk``, port budgets, uncertainties
+     - 3.333 ns; 400, 560 and 1,650 ps
+     - unchanged
+   * - ``core_clk`` insertion, latest sink / mean at the registers
+     - 338.5 ps / 301.2 ps
+     - 337.7 ps / 303.1 ps
+   * - skew at the registers / with the SRAM pins
+     - 42.4 ps / 72.2 ps
+     - 43.5 ps / 67.1 ps
+   * - power on the FIR workload at TT
+     - 110.6 mW
+     - 117.2 mW (leakage 2.5 mW)
+   * - static IR drop inside the block
+     - 2.24% (15.7 mV)
+     - 2.39% (16.7 mV)
+   * - AHB wait states
+     - set by the crossing
+     - the same responses and data; fewer ``hclk`` cycles of wait, since the crossing is shorter with the faster ``core_clk``
+
+The power rises by 6% on the same work per cycle, and the drop stays under 3% with the same M8 and M9 mesh. Both figures are estimates on the workload run of the sign-off, with the given SRAM powers, and come from ``runs/signoff_12.rst``. The timing models, the netlist, the SPEF, the SDC and the GDS of release 2.0 are new and must be taken together: the models carry the 1 GHz constraints, and the 900 MHz models do not time the 1 GHz part. ``make g1000-handoff`` writes them into ``build/handoff_2.0/`` with the 2.0 RTL as plain source files, and ``doc/handoff.rst``, Release 2.0, lists what differs from release 1.2's views. Both grades have the same scan chains in number and clock, but their contents follow each netlist, so the scan patterns of one grade do not fit the other.

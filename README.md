@@ -2,17 +2,45 @@
 
 Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio baseband SoC, one of four identical clusters. A sequencer with hardware loops steps through 128-bit control words; each word can move a 512-bit row between a 64 KB scratchpad (16 SRAM macros in four banks) and one of four very wide registers, and issue one SIMD operation on eight 16-bit lanes with 40-bit accumulators. Samples stream in and out on 128-bit AXI4-Stream ports, and the host configures the cluster over a 32-bit AHB-Lite slave. The block is built flat in ASAP7 for 900 MHz at the slow corner.
 
-![Layout of release 1.2, run eco_08, with the ECO's new cells marked](doc/images/eco_1.2.png)
+![Layout of release 2.0, run g1000_04](doc/images/g1000.png)
 
-The picture, made by `make eco12-picture` from the layout of run `eco_08`, shows the 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, the `core_clk` tree above the leaf buffers, and in green the 58 cells that the release 1.2 ECO added. The release 1.1 picture of run `eco_03` is `doc/images/eco_1.1.png`, and the release 1.0 picture of run `route_15` is `doc/images/floorplan.png`.
+The picture, made by `make g1000-picture` from the layout of run `g1000_04`, shows the 1 GHz grade's 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, and the `core_clk` tree above the leaf buffers. The release 1.2 picture of run `eco_08`, with its ECO's cells marked, is `doc/images/eco_1.2.png`, release 1.1's is `doc/images/eco_1.1.png`, and release 1.0's is `doc/images/floorplan.png`.
 
-**Status: release 1.2 is signed off (`SIGNOFF PASS rawang_dsp-eco12`); release 1.1 is not signed off, because its ECO goal on rerouted nets was missed; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_08` (`runs/eco_08.rst`). A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The route stage holds every other net as special wiring in a scratch design and splices the routed nets' wiring back, checked word for word, so that the ECO reroutes 489 nets against the bound of 1,124 that was derived before the first route (`runs/eco_05.rst`). The release run of commit df2bd95 (`runs/release_1.2.rst`) rebuilt all three layouts from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it, and `make handoff` wrote the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`).
+The block comes in two speed grades: the 900 MHz grade (releases 1.0, 1.1 and 1.2) and the 1 GHz grade (release 2.0), with the same function, outline and pins.
 
-**Release 2.0, the 1 GHz speed grade, is in progress and not signed off.** It is release 1.2's function with `core_clk` at 1.000 ns at SS and every other target unchanged, in release 1.0's outline and pins (`doc/plan.rst`, Speed grade). Its RTL is release 1.2's with `g1000/rtl.patch`: a carry-save product sum and prefix adders where synthesis had chosen ripples, `read_req` worked out for both values of `m_axis_tready`, and the split plan for both forward decisions. Release 1.2's bench passes on it with coverage and mutants, its unit benches pass, and its synthesized netlist is proven equal to release 1.2's register by register (`make g1000-equiv`). The trial (`runs/g1000_01.rst`) missed by 57 ps at global route. Run `g1000_03a` (`runs/g1000_02.rst`) meets setup in every class at global route with a skew of 73.4 ps. Its routed layout, sign-off and hand-off are the next steps.
+**Status of the 900 MHz grade: release 1.2 is signed off (`SIGNOFF PASS rawang_dsp-eco12`); release 1.1 is not signed off, because its ECO goal on rerouted nets was missed; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_08` (`runs/eco_08.rst`). A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The route stage holds every other net as special wiring in a scratch design and splices the routed nets' wiring back, checked word for word, so that the ECO reroutes 489 nets against the bound of 1,124 that was derived before the first route (`runs/eco_05.rst`). The release run of commit df2bd95 (`runs/release_1.2.rst`) rebuilt all three layouts from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it, and `make handoff` wrote the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`).
+
+**Status of release 2.0 (1 GHz): its whole sign-off passes in the working tree, but it is not yet signed off as a release, because its release run from a clean checkout has not been made.** Release 2.0 is release 1.2's function with `core_clk` at 1.000 ns at SS and every other target unchanged, in release 1.0's outline, pins, pin order and LEF abstract (`doc/release_2.0.rst`, `doc/plan.rst`, Speed grade). Its RTL is release 1.2's with `g1000/rtl.patch`: a carry-save product sum and prefix adders where synthesis had chosen ripples, `read_req` worked out for both values of `m_axis_tready`, and the split plan for both forward decisions. Its synthesized netlist is proven equal to release 1.2's register by register (`make g1000-equiv`). The sign-off `signoff_12` of layout `g1000_04` at commit 8b180b0 ended `SIGNOFF PASS rawang_dsp_g1000: 28 passed`, and the project's own checks pass on that layout (`runs/signoff_12.rst`, `runs/g1000_04.rst`). The trial and the runs before are in `runs/g1000_01.rst` and `runs/g1000_02.rst`.
 
 Release 1.1's missed goal, plainly: its ECO rerouted 3,101 nets against its own bound of 1,100, because the router moved the wires of untouched nets to make way for the new ones (`runs/eco_04.rst`). Its row in `signoff/pending` and its bound stand as they were, and release 1.2 is built on its layout.
 
-## Targets
+## Targets of release 2.0
+
+Figures are from `signoff_12` on layout `g1000_04` (`runs/signoff_12.rst`) and the project's own checks on the same layout. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
+
+| target | specification | measured (release 2.0) | source |
+| --- | --- | --- | --- |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | 1 GHz (1.000 ns) | +20.7 ps worst slack, both modes | sign-off `slack` |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +6.7 ps worst slack (FF) | sign-off `slack` |
+| hclk | 300 MHz, asynchronous | met in both modes at SS, TT and FF | sign-off `slack` |
+| scan shift | 100 MHz, 16 chains | setup +712.1 ps; 16 chains of 337 to 596 flops shift correctly | sign-off `slack`, `make check-scan` on the 2.0 `final.v` |
+| port budgets | 400 ps west, 560 ps east, 1,650 ps AHB, from the mean clock arrival | met; port skew 24.2 ps | sign-off `slack`, `clocks` |
+| crossings and reset bound | one core_clk period (1.000 ns) | met | sign-off `slack`, `crossings` |
+| core_clk insertion delay | at most 350 ps | 337.7 ps latest sink with the SRAM pins (mean 303.1 ps at the registers) | `make check-clock`, sign-off `clocks` |
+| core_clk skew | at most 80 ps | 43.5 ps at the registers; 67.1 ps with the SRAM pins | sign-off `clocks`, `make check-clock` |
+| clock slew | at most 60 ps | 37.4 ps | sign-off `clocks` |
+| outline and pins | release 1.0's: die 283.50 x 226.80 um, same pins and pin order | die 283.50 x 226.80 um (64,297.8 um2); floorplan pins equal release 1.0's | sign-off `goals`, `make g1000-check-pins` |
+| signal layers | M1 to M7, M8 and M9 for power | no signal above M7 | sign-off `routing` |
+| static IR drop | at most 3% per rail | 2.39% (16.7 mV) VDD, 1.83% VSS, estimate | sign-off `ir` |
+| SLVT share | at most 25% of instances | 11.7% | `make check-clock` |
+| size | about 50,000 cells, 18 macros | 48,879 cells, 39,858 synthesized | sign-off figures |
+| throughput | 0.9 SIMD operations per cycle, streaming real FIR | 0.9697 | bench run `test=workload` |
+| manufacturability rules | clock layers, padding, reserved bands | no exception | `make check-rules-routed` on the 2.0 database |
+| DRC, LVS | no class of error beyond a stock block's | passed | sign-off `drc`, `lvs` |
+| coverage, mutants | | 98.9% of lines, 98.5% of branches; 30 of 30 drawn mutants caught | sign-off `coverage`, `mutants` |
+| function | release 1.2's at every register | netlists equal register by register; layout netlist equal to the 2.0 RTL | `make g1000-equiv`, sign-off `rtl` |
+
+## Targets of release 1.2
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop. Sign-off figures are from release 1.2's sign-off in the release run of commit df2bd95 (`runs/release_1.2.rst`) on the layout `eco_08`, and the project's own checks ran there on the same layout; release 1.1's are in `runs/signoff_09.rst` and release 1.0's in `runs/signoff_06.rst` and `runs/signoff_07.rst`.
 
@@ -45,7 +73,7 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 
 ## What is open
 
-- Release 2.0 is not signed off: it has no routed layout, sign-off run or hand-off views yet, and no release run. At global route of `g1000_03a` its latest register is clocked 1.1 ps past the 350 ps insertion limit on wire estimates (`runs/g1000_02.rst`). The design review of its plan is in `doc/design_review.rst`, Release 2.0 speed grade; the product sum's proof against release 1.2 rests on the netlist equivalence, and no exhaustive comparison of it was run.
+- Release 2.0 is not signed off as a release: its release run (`make signoff` and `make handoff` from a clean checkout with all four releases rebuilt as the recorded files) has not been made, and its GDS checksum is recorded from the working tree only (`doc/release_2.0.rst`). The flow leaves `scan_en` free, so its paths into `hclk` registers are repaired although no sign-off mode has them. Two placements of the same 2.0 RTL differed by up to 35 ps at global route, against 11.5 ps of margin on the worst class in the flow's own timing.
 - Release 1.1 is not signed off, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout and replaces it.
 - The earlier 1.2 layouts `eco_05` and `eco_07` missed the nets-rerouted bound (1,534 and 1,665), since the router moved untouched neighbours; their records stay (`runs/eco_05.rst`, `runs/eco_07.rst`). `eco_08` meets it with the held route.
 - The 1.2 bench checks the decode at six pages of every listed register and the other unlisted offsets at one page each; the model's tests cover every unlisted offset. An output-ring restart by a write of the register's own value at an alias would not be seen, since `OUT_COUNT` stays 0 in the case. The sign-off allows 12 bench runs and release 1.1 used them all, so the decode case is played after `host` in the `host` run, and the second `hclk` phase of the flag timing runs inside `sat_flags`. In a simulation without delays every phase that keeps the clock edges apart gives an access the same core cycle, so the second phase guards the bench more than the design. These and the older gaps are listed in `tests/cases/README.rst` of the patched copy.
