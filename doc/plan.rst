@@ -359,3 +359,8 @@ The stream ports and every register keep release 1.2's behaviour cycle for cycle
 The flow keeps release 1.0's floorplan, pins, macro places and clock plan. The pins are placed by the same constraints, and ``make g1000-check-pins`` compares the 2.0 floorplan's pins with release 1.0's as soon as both exist. The control-store macros keep their early clock, which the fetch address path pays for with its spare time, but the SRAM lead is trimmed so that the skew with the SRAM pins stays inside 80 ps. Repair may use SLVT cells up to the limit of 25%, and the hold margin at FF is kept, since more SLVT shortens the fast paths.
 
 Power at 1 GHz rises with the clock: switching power by 11% for the same work per cycle, leakage unchanged. The static drop of release 1.2 is therefore expected to rise by about a tenth, well inside 3%, and is measured by the sign-off of the 2.0 layout.
+
+Outcome
+~~~~~~~
+
+With S1 to S6 the product sum went from -57.0 ps at global route in the trial to +13.8 ps on the routed layout ``g1000_04``, and ``m_axis_tready`` from -24.5 ps to +69.6 ps (``runs/g1000_04.rst``). A rewrite of the register read as an AND-OR of one-hot selects, tried in ``g1000_02``, placed that path 140 ps later and was dropped, so the register read is release 1.2's. The grade's floorplan copies release 1.0's pins, because the pin placer put most pins elsewhere for the 2.0 netlist. The whole sign-off of ``g1000_04`` passes with +20.7 ps of setup and +6.7 ps of hold, 67.1 ps of skew with the SRAM pins and 117.2 mW (``runs/signoff_12.rst``).
