@@ -102,6 +102,37 @@ Release 1.2 fixes the register window decode as an ECO on the release 1.1 layout
      - yes
      - written from the 1.2 layout; not checked on their own
 
+Release 2.0
+-----------
+
+Release 2.0, the 1 GHz grade, is laid out from its own RTL (``doc/release_2.0.rst``), and ``make g1000-handoff`` writes its views into ``build/handoff_2.0/`` from the layout that ``signoff/rawang_dsp_g1000.toml`` names. The views of release 1.2 stay as ``make handoff`` writes them. The grade's floorplan copies release 1.0's pins, so the abstract and the pin order are again byte for byte those of release 1.0, and the SoC's floorplan and routing need no change for the faster part. Everything else is new, because the cells, the wires and the clock differ. The timing models and the SDC files carry ``core_clk`` at 1.000 ns, and the bound on a pessimistic model arc is 1% of that period, 10.0 ps. The hand-off also holds the 2.0 RTL as plain source files in ``rtl/``, with their order in ``rtl/files.txt``, since the SoC simulates the grade from its RTL.
+
+.. list-table:: Views of release 2.0 against release 1.2 (``make g1000-handoff CPUS=0-7 THREADS=8`` on the layout of run ``g1000_04`` in the working tree)
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - view
+     - changed
+     - check on release 2.0
+   * - ``rawang_dsp.lef``, ``rawang_dsp_pins.csv``
+     - no
+     - ``cmp`` with the views written again from ``route_15``: identical (LEF MD5 ``5b73f942ae0842d5d36c4ee5c0542293``); ``check-handoff`` passes
+   * - ``rawang_dsp.gds``
+     - yes
+     - MD5 ``54621fcf8ee0f48b90fe74804d1810f3``, as in ``runs/signoff_12.rst``; ``check-handoff-gds`` passes
+   * - ``rawang_dsp.v``, ``rawang_dsp_slow.spef``, ``rawang_dsp_fast.spef``
+     - yes
+     - a new netlist of 48,879 cells from the 2.0 RTL, and its wires
+   * - the four timing models
+     - yes
+     - ``check-timing-model`` passes on all four: 1,544 arcs in ``func`` and 1,540 in ``shift`` within 2.0 ps of flat timing or pessimistic within the bound; the ``hwdata`` hold arcs are the most pessimistic (18.0 ps at SS), for the cause given below
+   * - ``rawang_dsp_func.sdc``, ``rawang_dsp_shift.sdc``
+     - yes
+     - ``core_clk`` at 1000 ps in ``func``, with the crossings and ``core_rst_n`` bounded at 1000 ps; not checked on their own
+   * - ``rtl/``
+     - yes
+     - release 1.2's RTL with ``g1000/rtl.patch``, as the sign-off's ``rtl`` check proved the netlist against
+
 Abstract
 --------
 
