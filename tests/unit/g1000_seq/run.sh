@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds and runs the unit benches of the 1 GHz read request, register read and split plan.
+# Builds and runs the unit benches of the 1 GHz read request and split plan, and of the register read.
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
 rtl="${RTL_DIR:-$root/build/g1000/src/rtl}"
