@@ -85,14 +85,18 @@ g1000-picture:
 	$(PIN) $(PYTHON_EXE) scripts/floorplan_picture.py --def $(G1000_FLOW)/final.def --lef $(LAYOUT_LEF) --out doc/images/g1000.png
 
 # Hand-off views of release 2.0, with its RTL as plain source files. The timing models may be
-# pessimistic by 1% of the 1 GHz period.
+# pessimistic by 1% of the 1 GHz period. make handoff writes them beside release 1.2's.
 G1000_HANDOFF_DIR := build/handoff_2.0
 .PHONY: g1000-handoff
 g1000-handoff: g1000-src
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF_CONFIG=$(G1000_CONFIG) HANDOFF_DIR=$(G1000_HANDOFF_DIR) \
-	    HANDOFF_FLOW=g1000-flow-gds TIMING_MODEL_PESSIMISM_func='core_clk=10.0 hclk=33.3'
+	    HANDOFF_FLOW=g1000-flow-gds TIMING_MODEL_PESSIMISM_func='core_clk=10.0 hclk=33.3' G1000_HANDOFF_NESTED=1
 	rm -rf $(G1000_HANDOFF_DIR)/rtl
 	mkdir -p $(G1000_HANDOFF_DIR)/rtl
 	cp $(G1000_RTL) $(G1000_HANDOFF_DIR)/rtl/
 	python3 -c "import json; print('\n'.join(f.rsplit('/', 1)[1] for f in json.load(open('$(G1000_SRC)/design.json'))['files']))" \
 	    > $(G1000_HANDOFF_DIR)/rtl/files.txt
+
+ifeq ($(G1000_HANDOFF_NESTED),)
+handoff: g1000-handoff
+endif

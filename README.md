@@ -90,7 +90,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command of CI: model tests, the unit benches, the sign-off bench with coverage and mutants, the same of the release 1.2 patches on the copy that holds the 1.1 patches too (`eco12-function`), the same of release 2.0 with its unit benches, its equivalence with release 1.2 and its pin comparison, the flow through global placement and scan stitching with its checks, equivalence of the stitched netlist with the RTL, the early sign-off, and the project's own scan, reset and rule checks with their bad inputs |
-| `make signoff` | rebuilds the release 1.0 layout, the release 1.1 ECO on it and the release 1.2 ECO on that to GDS, and runs the whole sign-off and the project's own checks on each (`signoff-base`, `signoff-eco`, `signoff-eco12`), each sign-off beside the layouts still building (`scripts/signoff_releases.sh`); `SIGNOFF_FLAGS=--record` on a layout's first run, `SIGNOFF_FLAGS_ECO12` for release 1.2 alone |
+| `make signoff` | rebuilds the release 1.0 layout, the release 1.1 ECO on it and the release 1.2 ECO on that to GDS, and release 2.0's layout from its RTL beside them, and runs the whole sign-off and the project's own checks on each (`signoff-base`, `signoff-eco`, `signoff-eco12`, `g1000-flow-signoff-base`), each sign-off beside the layouts still building (`scripts/signoff_releases.sh`); `SIGNOFF_FLAGS=--record` on a layout's first run, `SIGNOFF_FLAGS_ECO12` and `SIGNOFF_FLAGS_G1000` for one release alone |
 | `make eco-gds` | the release 1.1 ECO alone: patches, synthesis, cone transfer, placement, route, clear, repair, fill and GDS on the routed release 1.0 database (`doc/eco_1.1.rst`) |
 | `make eco12-gds` | the release 1.2 ECO alone: patches, synthesis, point search, equivalence before placement, placement, route, clear, repair, fill and GDS on the routed release 1.1 database (`doc/eco_1.2.rst`) |
 | `make eco-function`, `make eco12-function` | the patched model tests and the sign-off's bench, coverage and mutants of the 1.1 or the 1.2 configuration |
@@ -100,7 +100,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make g1000-function`, `make g1000-unit`, `make g1000-equiv` | release 1.2's bench with coverage and mutants on the 2.0 RTL, the unit benches of the new logic, and the register-by-register equivalence of the 2.0 and 1.2 synthesized netlists |
 | `make g1000-check-pins` | the pins of the 2.0 floorplan against release 1.0's (`g1000-check-pins-bad` shows it failing on a moved pin) |
 | `make class-record` | the worst setup path of each path class on a stage (`CLASS_STAGE`, `CLASS_TIMING` ideal, tree, groute or spef) |
-| `make handoff` | the hand-off views of release 1.2: GDS, LEF abstract, Liberty of both modes at SS and FF, netlist, SPEF, SDC and the pin order, with the checks of the abstract, the models and the GDS, and the comparison of the abstract and pin order with release 1.0's (`doc/handoff.rst`) |
+| `make handoff` | the hand-off views of release 2.0 in `build/handoff_2.0` (`make g1000-handoff` alone), with its RTL as plain source files, and of release 1.2 in `build/handoff`; for each: GDS, LEF abstract, Liberty of both modes at SS and FF, netlist, SPEF, SDC and the pin order, with the checks of the abstract, the models and the GDS, and the comparison of the abstract and pin order with release 1.0's (`doc/handoff.rst`) |
 | `make timing-record` | the worst paths at SS and FF, the hold buffers by class and the insertion of the routed layout, for the run records |
 | `make eco12-picture`, `make eco-picture` | the picture above, and the release 1.1 layout with its ECO's cells marked |
 | `make readme-picture` | the release 1.0 floorplan picture, from any DEF (`PICTURE_DEF`) |
