@@ -256,6 +256,23 @@ The release 1.2 ECO brings four more checks of its own, each seen to fail:
    * - the route stage's splice check (``scripts/def_wires.py compare``; bad input ``def_wires/``, ``check-def-wires-bad``)
      - A spliced DEF in which a net that was not routed again has moved by one track. It reports ``net held: entry differs`` and exits 1. In the route stage the same check fails the stage, so that no later stage starts from the spliced database.
 
+Release 2.0 adds checks of its own, each seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check (target)
+     - what it reported on a bad input
+   * - pins of the 2.0 floorplan against release 1.0's (``g1000-check-pins``, ``g1000-check-pins-bad``)
+     - The 2.0 floorplan with ``m_axis_tvalid`` moved to y = 100 um (``moved_pin.sed``): ``pin m_axis_tvalid: ...`` and ``FAIL 390 pins, 1 differences``. Before the grade copied release 1.0's pins, the check failed on the real 2.0 floorplan with 318 differences.
+   * - unit benches of the 2.0 logic (``g1000-unit``)
+     - Hand mutants in copies of the RTL, among them row 7's negate bit dropped (``0x8000 x 0x8000`` gives ``3fffc000``), the ``m_axis_tready`` halves of ``read_req`` swapped and ``row_step`` without its carry in. Each made its bench exit 1.
+   * - equivalence of the 2.0 and 1.2 synthesized netlists (``g1000-equiv``)
+     - Not planted for release 2.0. The same script (``tools/eqcheck_netlists.sh``) found the difference of the release 1.2 point search's first edit (above).
+
+The scan shift check's tracer knew ``BUF``, ``HB`` and ``INV`` cells. On the 2.0 layout, repair had put a ``CKINVDCx20`` clock inverter on a scan hop, and the check stopped with ``chain 14 passes through CKINVDCx20_ASAP7_75t_L rebuffer11216`` (``runs/signoff_12.rst``). It now follows ``CKINVDC`` cells as inverters, and the simulation then shifted every chain correctly.
+
 The point search also simulates its edited netlist again and fails unless every register input then matches the patched netlist. That self-check has not been seen to fail, since it uses the same patterns as the search; the equivalence stage is the check that counts.
 
 The reset patch applies to the current ``stream_out.sv``. It has to be renewed when that part of the file changes, and the target then fails on the patch, not on the check.
