@@ -71,12 +71,12 @@ Sign-off
      - 48,879
      - 45,120
 
-The GDS of ``g1000_04`` has MD5 ``54621fcf8ee0f48b90fe74804d1810f3``.
+The GDS of ``g1000_04`` has MD5 ``54621fcf8ee0f48b90fe74804d1810f3``, in the working tree and in a rebuild of the layout from a clean checkout.
 
 Open
 ----
 
-- The release run of release 2.0 has not been made, so release 2.0 is not signed off as a release and its GDS checksum is recorded from the working tree only.
+- The release run of release 2.0 has not been made, so release 2.0 is not signed off as a release. Its layout alone was rebuilt from a clean checkout of commit 2f3c18b as the same ``final.def`` and ``final.gds`` (``runs/g1000_04.rst``), without the sign-off or the hand-off.
 - The flow leaves ``scan_en`` free, so its paths into ``hclk`` registers are repaired to the one-period crossing bound although neither sign-off mode has them (review G2).
 - Synthesis draws its cells anew for any change of the RTL text, and two placements of the same RTL differed by up to 59 ps at placement and 35 ps at global route (``runs/g1000_02.rst``, ``runs/g1000_04.rst``). The 2.0 layout has 11.5 ps of margin on its worst class in the flow's own timing and 20.7 ps in sign-off.
 - Release 1.2's gaps stand (``doc/release_1.2.rst``).

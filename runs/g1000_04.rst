@@ -131,3 +131,8 @@ Worst setup path by class at SS, ``func``, on the fill stage's extracted wires (
 ``core_clk`` reaches the registers at 294.0 to 337.7 ps (skew 43.7 ps) and the SRAM clock pins at 270.6 to 307.7 ps, so the skew with the SRAM pins is 67.1 ps and the latest sink is 12.3 ps inside the 350 ps limit. At global route the latest register had been at 348.8 ps.
 
 The global route figures again show the spread between placements: the product sum was -22.1 ps there, against +12.4 ps in ``g1000_03a``, and the routed repair brought it to +13.8 ps.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make g1000-flow-gds CPUS=0-7 THREADS=8`` in a fresh clone of commit 2f3c18b, with an empty home folder, an empty build folder and the locked limits beside it, rebuilt release 1.0's floorplan and then the whole 2.0 layout in 34 minutes. Its ``final.def`` (MD5 ``02b0b7b0560ad3b1f89e711e8ca13dc6``) and ``final.gds`` (MD5 ``54621fcf8ee0f48b90fe74804d1810f3``) are the same files as those of ``g1000_04`` in the working tree. The sign-off and the hand-off were not run again in that clone.

@@ -57,3 +57,4 @@ g1000_03a,groute,0.7,0.0,7.4,0,,7803.6,49581,2.0 RTL with release 1.2's register
 g1000_03b,groute,7.1,0.0,8.5,0,,7719.7,48239,as g1000_03a with release 1.2's row address text; placed -61.7 ps; skew 85.4 ps and latest register 365.4 ps at global route (runs/g1000_02.rst)
 g1000_04,gds,6.3,0.0,7.4,0,0,7780.8,48879,2.0 layout with release 1.0's pins copied: every func class met on extracted wires (worst +11.5 ps row address, +13.8 ps product sum); skew 67.1 ps with SRAM pins; latest sink 337.7 ps; 0 router markers (runs/g1000_04.rst)
 signoff_12,signoff,20.7,0.0,6.7,,0,7780.8,48879,first whole sign-off of release 2.0 on g1000_04 with --record: SIGNOFF PASS rawang_dsp_g1000 28 passed; own checks pass after two fixes to the checks themselves (runs/signoff_12.rst)
+g1000_04r,gds,,,,,0,,,g1000_04 rebuilt by make g1000-flow-gds from a clean clone of 2f3c18b with empty HOME in 34 min: final.def and final.gds the same files (runs/g1000_04.rst)

@@ -73,7 +73,7 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 
 ## What is open
 
-- Release 2.0 is not signed off as a release: its release run (`make signoff` and `make handoff` from a clean checkout with all four releases rebuilt as the recorded files) has not been made, and its GDS checksum is recorded from the working tree only (`doc/release_2.0.rst`). The flow leaves `scan_en` free, so its paths into `hclk` registers are repaired although no sign-off mode has them. Two placements of the same 2.0 RTL differed by up to 35 ps at global route, against 11.5 ps of margin on the worst class in the flow's own timing.
+- Release 2.0 is not signed off as a release: its release run (`make signoff` and `make handoff` from a clean checkout with all four releases rebuilt as the recorded files) has not been made, and its GDS checksum comes from the working tree and from one clean-clone rebuild of the layout alone (`doc/release_2.0.rst`, `runs/g1000_04.rst`). The flow leaves `scan_en` free, so its paths into `hclk` registers are repaired although no sign-off mode has them. Two placements of the same 2.0 RTL differed by up to 35 ps at global route, against 11.5 ps of margin on the worst class in the flow's own timing.
 - Release 1.1 is not signed off, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout and replaces it.
 - The earlier 1.2 layouts `eco_05` and `eco_07` missed the nets-rerouted bound (1,534 and 1,665), since the router moved untouched neighbours; their records stay (`runs/eco_05.rst`, `runs/eco_07.rst`). `eco_08` meets it with the held route.
 - The 1.2 bench checks the decode at six pages of every listed register and the other unlisted offsets at one page each; the model's tests cover every unlisted offset. An output-ring restart by a write of the register's own value at an alias would not be seen, since `OUT_COUNT` stays 0 in the case. The sign-off allows 12 bench runs and release 1.1 used them all, so the decode case is played after `host` in the `host` run, and the second `hclk` phase of the flag timing runs inside `sat_flags`. In a simulation without delays every phase that keeps the clock edges apart gives an access the same core cycle, so the second phase guards the bench more than the design. These and the older gaps are listed in `tests/cases/README.rst` of the patched copy.
