@@ -269,7 +269,7 @@ Release 2.0 adds checks of its own, each seen to fail:
    * - unit benches of the 2.0 logic (``g1000-unit``)
      - Hand mutants in copies of the RTL, among them row 7's negate bit dropped (``0x8000 x 0x8000`` gives ``3fffc000``), the ``m_axis_tready`` halves of ``read_req`` swapped and ``row_step`` without its carry in. Each made its bench exit 1.
    * - equivalence of the 2.0 and 1.2 synthesized netlists (``g1000-equiv``)
-     - Not planted for release 2.0. The same script (``tools/eqcheck_netlists.sh``) found the difference of the release 1.2 point search's first edit (above).
+     - Not planted for release 2.0. The same netlist comparison, as the release 1.2 ECO's equivalence stage, found the difference of the release 1.2 point search's first edit (above).
 
 The scan shift check's tracer knew ``BUF``, ``HB`` and ``INV`` cells. On the 2.0 layout, repair had put a ``CKINVDCx20`` clock inverter on a scan hop, and the check stopped with ``chain 14 passes through CKINVDCx20_ASAP7_75t_L rebuffer11216`` (``runs/signoff_12.rst``). It now follows ``CKINVDC`` cells as inverters, and the simulation then shifted every chain correctly.
 
