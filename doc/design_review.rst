@@ -416,4 +416,4 @@ The trial that this review read had taken release 1.0's RTL, by a fault of the g
      - None.
      - bench run ``workload`` on the 2.0 RTL (``FIGURE simd_ops_per_cycle``, goal 0.9)
 
-Where each finding went. G1 is release 1.0's register read, and release 1.2's decode needed no change (an AND-OR rewrite was tried in ``g1000_02`` and placed the read 140 ps later, so it was dropped); ``row_same`` and ``row_step`` became prefix adders (S6), and the grade's settings repair setup again at global route. G2 is left as it stands, since the setup repair at global route closes the ``scan_en`` paths in ``g1000_03a``. G3 is met by LVT buffers at the SRAM clock pins (73.4 ps with the SRAM pins at global route of ``g1000_03a``). G4 became S5. G5 is covered by the directed cases of ``tests/unit/g1000_mac``, which fail on a mutant that drops the bit. For G6, the equivalence of the 2.0 and 1.2 netlists (``make g1000-equiv``) decided all 21,656 points, product bits included, by proof, so no exhaustive simulation was run. G7 and G11 are answered by ``runs/g1000_01.rst``, ``make g1000-equiv`` and ``make g1000-check-pins``. G8 to G10 are taken into the plan's text.
+Where each finding went. G1 is release 1.0's register read, and release 1.2's decode needed no change (an AND-OR rewrite was tried in ``g1000_02`` and placed the read 140 ps later, so it was dropped); ``row_same`` and ``row_step`` became prefix adders (S6), and the grade's settings repair setup again at global route. G2 is left as it stands, since the setup repair at global route closes the ``scan_en`` paths in ``g1000_03a``. G3 is met by LVT buffers at the SRAM clock pins (73.4 ps with the SRAM pins at global route of ``g1000_03a``). G4 became S5. G5 is covered by the directed cases of ``tests/unit/g1000_mac``, which fail on a mutant that drops the bit. For G6, the equivalence of the 2.0 and 1.2 netlists (``make g1000-equiv``) decided all 21,656 points, product bits included, by proof, so no exhaustive simulation was run. G7 and G11 are answered by ``runs/g1000_01.rst``, ``make g1000-equiv`` and ``make g1000-check-pins``. G8 to G10 are taken into the plan's text, and the stream-out unit bench counts ring restarts that meet a request for either value of ``m_axis_tready`` (G9) and fails if none occurs or if a mutant applies the restart to one half only.

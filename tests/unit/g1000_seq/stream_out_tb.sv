@@ -62,6 +62,19 @@ module stream_out_tb;
          & ({1'b0, u_stream_out.pending_next} + {1'b0, held_next} <= 4'd5);
   endfunction
 
+  // The same request with the port's ready given and the reset term left out
+  function automatic logic request_half(logic tready);
+    logic       send;
+    logic [2:0] held;
+    logic [2:0] held_next;
+
+    send = u_stream_out.main_valid & tready;
+    held = {1'b0, u_stream_out.queue_count} + {2'b0, u_stream_out.main_valid} + {2'b0, u_stream_out.spare_valid};
+    held_next = held + {2'b0, u_stream_out.move} - {2'b0, send};
+    return u_stream_out.avail_next & ~u_stream_out.inflight_next & (u_stream_out.pending_next <= 3'd3)
+         & ({1'b0, u_stream_out.pending_next} + {1'b0, held_next} <= 4'd5);
+  endfunction
+
   function automatic logic [9:0] row_model();
     logic [9:0] pointer;
 
@@ -105,6 +118,7 @@ module stream_out_tb;
   int errors = 0;
   int requests = 0;
   int tready_splits = 0;
+  int restarts_masking = 0;
   logic expected_request;
   logic [9:0] expected_row;
 
@@ -120,6 +134,10 @@ module stream_out_tb;
       expected_row = row_model();
       if (u_stream_out.main_valid && !out_restart) begin
         tready_splits++;
+      end
+      // A ring restart while a request would be made for either value of tready
+      if (!rst && out_restart && (request_half(1'b0) || request_half(1'b1))) begin
+        restarts_masking++;
       end
       @(posedge clk);
       #1;
@@ -139,8 +157,11 @@ module stream_out_tb;
       @(negedge clk);
     end
 
-    $display("stream_out: %0d cycles, %0d with a request, %0d with tready deciding, %0d errors",
-             CYCLES, requests, tready_splits, errors);
+    $display("stream_out: %0d cycles, %0d with a request, %0d with tready deciding, %0d restarts over a request, %0d errors",
+             CYCLES, requests, tready_splits, restarts_masking, errors);
+    if (restarts_masking == 0) begin
+      $fatal(1, "stream_out_tb: no ring restart met a request");
+    end
     if (errors != 0) begin
       $fatal(1, "stream_out_tb failed");
     end
