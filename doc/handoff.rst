@@ -107,7 +107,7 @@ Release 2.0
 
 Release 2.0, the 1 GHz grade, is laid out from its own RTL (``doc/release_2.0.rst``), and ``make g1000-handoff`` writes its views into ``build/handoff_2.0/`` from the layout that ``signoff/rawang_dsp_g1000.toml`` names. The views of release 1.2 stay as ``make handoff`` writes them. The grade's floorplan copies release 1.0's pins, so the abstract and the pin order are again byte for byte those of release 1.0, and the SoC's floorplan and routing need no change for the faster part. Everything else is new, because the cells, the wires and the clock differ. The timing models and the SDC files carry ``core_clk`` at 1.000 ns, and the bound on a pessimistic model arc is 1% of that period, 10.0 ps. The hand-off also holds the 2.0 RTL as plain source files in ``rtl/``, with their order in ``rtl/files.txt``, since the SoC simulates the grade from its RTL.
 
-.. list-table:: Views of release 2.0 against release 1.2 (``make g1000-handoff CPUS=0-7 THREADS=8`` on the layout of run ``g1000_04`` in the working tree)
+.. list-table:: Views of release 2.0 against release 1.2 (``make g1000-handoff CPUS=0-7 THREADS=8`` on the layout of run ``g1000_04`` in the working tree; ``make handoff`` in the release run of commit b483695 wrote the same files, ``runs/release_2.0.rst``)
    :header-rows: 1
    :widths: 34 16 50
 

@@ -1,9 +1,9 @@
 Rawang-DSP release 2.0
 ======================
 
-Release 2.0 is the 1 GHz speed grade of the cluster. It has release 1.2's function, cycle for cycle at the stream ports and in every register, with ``core_clk`` at 1.000 ns at SS (0.63 V, 100 C) and 5% OCV. Every other target of the specification is unchanged, and the block drops into the 900 MHz grade's slot with release 1.0's outline, pins, pin order and LEF abstract. ``ID`` reads as in release 1.2 (``REVISION`` 0x03), since the function is release 1.2's (the interface specification, Revisions). Releases 1.0, 1.1 and 1.2 are unchanged, and release 1.0's layout still rebuilds as the recorded files with the 2.0 flow in place.
+Release 2.0 is the 1 GHz speed grade of the cluster. It has release 1.2's function, cycle for cycle at the stream ports and in every register, with ``core_clk`` at 1.000 ns at SS (0.63 V, 100 C) and 5% OCV. Every other target of the specification is unchanged, and the block drops into the 900 MHz grade's slot with release 1.0's outline, pins, pin order and LEF abstract. ``ID`` reads as in release 1.2 (``REVISION`` 0x03), since the function is release 1.2's (the interface specification, Revisions). Releases 1.0, 1.1 and 1.2 are unchanged, and all three still rebuild as their recorded files with the 2.0 flow in place (``runs/release_2.0.rst``).
 
-**Release 2.0 passes its whole sign-off in the working tree, but it is not yet signed off as a release.** ``signoff_12`` (``runs/signoff_12.rst``) ended ``SIGNOFF PASS rawang_dsp_g1000: 28 passed`` on layout ``g1000_04``, and the project's own checks pass on it. The release run, ``make signoff`` and ``make handoff`` from a clean checkout of the release commit with all four releases rebuilt as the recorded files, has not been made.
+**Release 2.0 is signed off.** The release run of commit b483695 (``runs/release_2.0.rst``) built all four releases from a clean checkout, each as its recorded files, and ended ``SIGNOFF PASS rawang_dsp_g1000: 29 passed`` on the 2.0 layout ``g1000_04``, with every own check and every hand-off check passing. The first whole sign-off of the same layout, in the working tree, is ``signoff_12`` (``runs/signoff_12.rst``); the release run's figures equal those of ``signoff_12``.
 
 What changed
 ------------
@@ -71,12 +71,12 @@ Sign-off
      - 48,879
      - 45,120
 
-The GDS of ``g1000_04`` has MD5 ``54621fcf8ee0f48b90fe74804d1810f3``, in the working tree and in a rebuild of the layout from a clean checkout.
+Figures are from the release run's sign-off. The GDS of ``g1000_04`` has MD5 ``54621fcf8ee0f48b90fe74804d1810f3``, in the working tree, in a rebuild of the layout alone from a clean checkout of commit 2f3c18b (``runs/g1000_04.rst``) and in the release run.
 
 Open
 ----
 
-- The release run of release 2.0 has not been made, so release 2.0 is not signed off as a release. Its layout alone was rebuilt from a clean checkout of commit 2f3c18b as the same ``final.def`` and ``final.gds`` (``runs/g1000_04.rst``), without the sign-off or the hand-off.
 - The flow leaves ``scan_en`` free, so its paths into ``hclk`` registers are repaired to the one-period crossing bound although neither sign-off mode has them (review G2).
 - Synthesis draws its cells anew for any change of the RTL text, and two placements of the same RTL differed by up to 59 ps at placement and 35 ps at global route (``runs/g1000_02.rst``, ``runs/g1000_04.rst``). The 2.0 layout has 11.5 ps of margin on its worst class in the flow's own timing and 20.7 ps in sign-off.
+- The MAC unit bench loads random rows into the ``partial`` registers by writing them from the bench, which Verilator accepts; another simulator may need ``force`` there. The unit benches read internal signal names, which releases 1.2 and 2.0 share.
 - Release 1.2's gaps stand (``doc/release_1.2.rst``).

@@ -8,15 +8,15 @@ The picture, made by `make g1000-picture` from the layout of run `g1000_04`, sho
 
 The block comes in two speed grades: the 900 MHz grade (releases 1.0, 1.1 and 1.2) and the 1 GHz grade (release 2.0), with the same function, outline and pins.
 
-**Status of the 900 MHz grade: release 1.2 is signed off (`SIGNOFF PASS rawang_dsp-eco12`); release 1.1 is not signed off, because its ECO goal on rerouted nets was missed; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_08` (`runs/eco_08.rst`). A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The route stage holds every other net as special wiring in a scratch design and splices the routed nets' wiring back, checked word for word, so that the ECO reroutes 489 nets against the bound of 1,124 that was derived before the first route (`runs/eco_05.rst`). The release run of commit df2bd95 (`runs/release_1.2.rst`) rebuilt all three layouts from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it, and `make handoff` wrote the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`).
+**Status of the 900 MHz grade: release 1.2 is signed off (`SIGNOFF PASS rawang_dsp-eco12`); release 1.1 is not signed off, because its ECO goal on rerouted nets was missed; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_08` (`runs/eco_08.rst`). A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The route stage holds every other net as special wiring in a scratch design and splices the routed nets' wiring back, checked word for word, so that the ECO reroutes 489 nets against the bound of 1,124 that was derived before the first route (`runs/eco_05.rst`). The release run of commit df2bd95 (`runs/release_1.2.rst`) rebuilt all three layouts from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it, and `make handoff` wrote the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`). The release run of commit b483695 (`runs/release_2.0.rst`) gave the same three outcomes with the same figures and files.
 
-**Status of release 2.0 (1 GHz): its whole sign-off passes in the working tree, but it is not yet signed off as a release, because its release run from a clean checkout has not been made.** Release 2.0 is release 1.2's function with `core_clk` at 1.000 ns at SS and every other target unchanged, in release 1.0's outline, pins, pin order and LEF abstract (`doc/release_2.0.rst`, `doc/plan.rst`, Speed grade). Its RTL is release 1.2's with `g1000/rtl.patch`: a carry-save product sum and prefix adders where synthesis had chosen ripples, `read_req` worked out for both values of `m_axis_tready`, and the split plan for both forward decisions. Its synthesized netlist is proven equal to release 1.2's register by register (`make g1000-equiv`). The sign-off `signoff_12` of layout `g1000_04` at commit 8b180b0 ended `SIGNOFF PASS rawang_dsp_g1000: 28 passed`, and the project's own checks pass on that layout (`runs/signoff_12.rst`, `runs/g1000_04.rst`). The trial and the runs before are in `runs/g1000_01.rst` and `runs/g1000_02.rst`.
+**Status of release 2.0 (1 GHz): signed off (`SIGNOFF PASS rawang_dsp_g1000`).** Release 2.0 is release 1.2's function with `core_clk` at 1.000 ns at SS and every other target unchanged, in release 1.0's outline, pins, pin order and LEF abstract (`doc/release_2.0.rst`, `doc/plan.rst`, Speed grade). Its RTL is release 1.2's with `g1000/rtl.patch`: a carry-save product sum and prefix adders where synthesis had chosen ripples, `read_req` worked out for both values of `m_axis_tready`, and the split plan for both forward decisions. Its synthesized netlist is proven equal to release 1.2's register by register (`make g1000-equiv`). Its layout is run `g1000_04` (`runs/g1000_04.rst`). The release run of commit b483695 (`runs/release_2.0.rst`) rebuilt the layouts of all four releases from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp_g1000: 29 passed` for release 2.0, `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it. `make handoff` wrote the 2.0 and 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`). The first whole sign-off of the 2.0 layout, in the working tree, is `signoff_12` (`runs/signoff_12.rst`); the trial and the runs before are in `runs/g1000_01.rst` and `runs/g1000_02.rst`.
 
 Release 1.1's missed goal, plainly: its ECO rerouted 3,101 nets against its own bound of 1,100, because the router moved the wires of untouched nets to make way for the new ones (`runs/eco_04.rst`). Its row in `signoff/pending` and its bound stand as they were, and release 1.2 is built on its layout.
 
 ## Targets of release 2.0
 
-Figures are from `signoff_12` on layout `g1000_04` (`runs/signoff_12.rst`) and the project's own checks on the same layout. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
+Figures are from release 2.0's sign-off in the release run of commit b483695 (`runs/release_2.0.rst`) on layout `g1000_04`, equal to those of `signoff_12` (`runs/signoff_12.rst`), and the project's own checks ran there on the same layout. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
 
 | target | specification | measured (release 2.0) | source |
 | --- | --- | --- | --- |
@@ -42,7 +42,7 @@ Figures are from `signoff_12` on layout `g1000_04` (`runs/signoff_12.rst`) and t
 
 ## Targets of release 1.2
 
-Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop. Sign-off figures are from release 1.2's sign-off in the release run of commit df2bd95 (`runs/release_1.2.rst`) on the layout `eco_08`, and the project's own checks ran there on the same layout; release 1.1's are in `runs/signoff_09.rst` and release 1.0's in `runs/signoff_06.rst` and `runs/signoff_07.rst`.
+Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop. Sign-off figures are from release 1.2's sign-off in the release run of commit df2bd95 (`runs/release_1.2.rst`) on the layout `eco_08`, which that of commit b483695 repeated figure for figure (`runs/release_2.0.rst`), and the project's own checks ran there on the same layout; release 1.1's are in `runs/signoff_09.rst` and release 1.0's in `runs/signoff_06.rst` and `runs/signoff_07.rst`.
 
 | target | specification | measured (release 1.2) | source |
 | --- | --- | --- | --- |
@@ -73,7 +73,7 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 
 ## What is open
 
-- Release 2.0 is not signed off as a release: its release run (`make signoff` and `make handoff` from a clean checkout with all four releases rebuilt as the recorded files) has not been made, and its GDS checksum comes from the working tree and from one clean-clone rebuild of the layout alone (`doc/release_2.0.rst`, `runs/g1000_04.rst`). The flow leaves `scan_en` free, so its paths into `hclk` registers are repaired although no sign-off mode has them. Two placements of the same 2.0 RTL differed by up to 35 ps at global route, against 11.5 ps of margin on the worst class in the flow's own timing.
+- Release 2.0: the flow leaves `scan_en` free, so its paths into `hclk` registers are repaired although no sign-off mode has them. Two placements of the same 2.0 RTL differed by up to 35 ps at global route, against 11.5 ps of margin on the worst class in the flow's own timing, so a change of the 2.0 RTL may need more than one placement. The MAC unit bench writes into the partial-product registers directly, which Verilator accepts and another simulator may need `force` for, and the unit benches read internal signal names (`doc/release_2.0.rst`, Open).
 - Release 1.1 is not signed off, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout and replaces it.
 - The earlier 1.2 layouts `eco_05` and `eco_07` missed the nets-rerouted bound (1,534 and 1,665), since the router moved untouched neighbours; their records stay (`runs/eco_05.rst`, `runs/eco_07.rst`). `eco_08` meets it with the held route.
 - The 1.2 bench checks the decode at six pages of every listed register and the other unlisted offsets at one page each; the model's tests cover every unlisted offset. An output-ring restart by a write of the register's own value at an alias would not be seen, since `OUT_COUNT` stays 0 in the case. The sign-off allows 12 bench runs and release 1.1 used them all, so the decode case is played after `host` in the `host` run, and the second `hclk` phase of the flag timing runs inside `sat_flags`. In a simulation without delays every phase that keeps the clock edges apart gives an access the same core cycle, so the second phase guards the bench more than the design. These and the older gaps are listed in `tests/cases/README.rst` of the patched copy.
@@ -110,16 +110,17 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | folder | contents |
 | --- | --- |
-| `doc/` | `plan.rst` (the specification: units, pipeline, floorplan, clocking, power, test), `interface.rst` (ports, registers, control words, outcomes), `design_review.rst`, `integration.rst`, `checks.rst`, `handoff.rst`, `eco_1.1.rst` and `eco_1.2.rst` (the ECO plans), `release_1.0.rst`, `release_1.1.rst`, `release_1.2.rst` |
+| `doc/` | `plan.rst` (the specification: units, pipeline, floorplan, clocking, power, test), `interface.rst` (ports, registers, control words, outcomes), `design_review.rst`, `integration.rst`, `checks.rst`, `handoff.rst`, `eco_1.1.rst` and `eco_1.2.rst` (the ECO plans), `release_1.0.rst`, `release_1.1.rst`, `release_1.2.rst`, `release_2.0.rst` |
 | `rtl/` | the RTL, one module per file, top `rawang_dsp` |
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the reference model, the control-word assembler and the case generator |
 | `tests/` | generated cases (`tests/cases/`), unit benches (`tests/unit/`) and the checks' bad inputs |
-| `constraints/` | the flow's SDC and the sign-off modes `func` and `shift` |
+| `constraints/` | the flow's SDC, the 1 GHz grade's period (`grade_1000.sdc`) and the sign-off modes `func` and `shift` |
 | `flow/` | the layout stages, floorplan to GDS and hand-off |
 | `eco/` | the release 1.1 patches of the RTL, model, cases and testbench, and the ECO's layout stages |
 | `eco12/` | the release 1.2 patches, applied on top of the 1.1 patches, its make include and the counterexamples that its point search keeps |
+| `g1000/` | release 2.0: the RTL patch over release 1.2, the grade's flow settings and its make include |
 | `scripts/` | the project's own checks and small flow helpers |
 | `tools/` | everything that names the tools: synthesis script, equivalence and simulation scripts, make include |
-| `signoff/` | the sign-off configurations of release 1.0 and of the two ECOs, their shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0, of the two ECOs and of release 2.0, their shared part and modes, the locked limits and the pending list |
 | `runs/` | the runs table and a record of each run that decided something |
