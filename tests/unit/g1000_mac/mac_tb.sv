@@ -58,6 +58,11 @@ module mac_tb;
   logic             m_acc_saturated = 1'b0;
   logic             m_clamped = 1'b0;
 
+  // The product and partial-product registers have no reset, so they are unknown in a
+  // four-state simulator until the first products have passed; the outputs are compared
+  // from the first cycle after the reset
+  logic checking = 1'b0;
+
   int cycle = 0;
   int checks = 0;
   int failures = 0;
@@ -198,7 +203,9 @@ module mac_tb;
     model_edge();
     @(negedge clk);
     cycle++;
-    check_all();
+    if (checking) begin
+      check_all();
+    end
   endtask
 
   // Scan can load any rows, so load them behind the Booth encoder
@@ -273,6 +280,7 @@ module mac_tb;
     end
     rst = 1'b0;
     clear = 1'b0;
+    checking = 1'b1;
     step();
 
     // Directed corners
