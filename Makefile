@@ -251,7 +251,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	scripts/ci_steps.sh model-test unit signoff-function eco12-function g1000-function g1000-unit g1000-equiv ci-flow \
+	scripts/ci_steps.sh model-test unit signoff-function eco12-function g1000-function g1000-unit g1000-unit-sim g1000-unit-sim-bad g1000-equiv ci-flow \
 	    g1000-check-pins g1000-check-pins-bad equivalence early check-scan check-reset check-rules \
 	    checks-bad
 
