@@ -1,24 +1,32 @@
 #!/bin/sh
 # Runs one unit bench in the project's simulator, in four states.
-# Usage: unit_sim.sh OUT_DIR TOP PASS_PATTERN FILE...
-# Passes only if the simulator exits 0 and the log has a line matching PASS_PATTERN.
+# Usage: unit_sim.sh OUT_DIR NAME TOP PASS_PATTERN FILE...
+# UNIT_SIM_OPTIONS adds simulator options (parameters -GN=V, plusargs +NAME=V).
+# Passes only if the simulator exits 0, the log has a line matching PASS_PATTERN and no line
+# that says BENCH FAIL or UNIT FAIL. The log is OUT_DIR/NAME.log.
 set -u
 out=$1
-top=$2
-pass=$3
-shift 3
+name=$2
+top=$3
+pass=$4
+shift 4
 mkdir -p "$out" || exit 1
-: > "$out/$top.f"
+: > "$out/$name.f"
 for file in "$@"; do
     [ -f "$file" ] || { echo "unit_sim: no file $file"; exit 1; }
-    echo "$file" >> "$out/$top.f"
+    echo "$file" >> "$out/$name.f"
 done
-poppy sim -f "$out/$top.f" --top "$top" --seed 1 > "$out/$top.log" 2>&1
+# shellcheck disable=SC2086
+poppy sim -f "$out/$name.f" --top "$top" --seed 1 ${UNIT_SIM_OPTIONS:-} > "$out/$name.log" 2>&1
 status=$?
-grep -v ': warning: ' "$out/$top.log" | tail -n 5
+grep -v -e ': warning: ' -e '^- ' "$out/$name.log" | tail -n 5
 if [ $status -ne 0 ]; then
-    echo "unit_sim: $top exited $status"
+    echo "unit_sim: $name exited $status"
     exit 1
 fi
-grep -qE "$pass" "$out/$top.log" || { echo "unit_sim: $top ended without '$pass'"; exit 1; }
-echo "unit_sim: $top passed"
+if grep -qE '(BENCH|UNIT) FAIL' "$out/$name.log"; then
+    echo "unit_sim: $name reported a failure"
+    exit 1
+fi
+grep -qE "$pass" "$out/$name.log" || { echo "unit_sim: $name ended without '$pass'"; exit 1; }
+echo "unit_sim: $name passed"
