@@ -246,12 +246,38 @@ unit:
 	$(PIN) bash tests/unit/rows/run.sh
 	$(PIN) bash tests/unit/host/run.sh
 
+# The same unit benches in the project's simulator, in four states (tools/unit_sim.sh)
+UNIT_SIM = $(PIN) sh tools/unit_sim.sh
+UNIT_CORE = rtl/sequencer.sv rtl/hazard.sv rtl/control_store.sv rtl/cstore_ram.sv rtl/scalar_rf.sv rtl/agu.sv rtl/csr.sv \
+    tb/models/fakeram_256x64.v
+UNIT_DP = tb/models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv rtl/mac_lane.sv rtl/operand_select.sv rtl/simd_datapath.sv \
+    tests/unit/dp/dp_tb.sv
+UNIT_ROWS = tb/models/ICGx1_ASAP7_75t_L.sv tests/unit/rows/fakeram_256x128.sv rtl/clock_gate.sv rtl/spad_ram.sv \
+    rtl/row_slice.sv rtl/bank_arbiter.sv rtl/stream_in.sv rtl/stream_out.sv tests/unit/rows/rows_tb.sv
+UNIT_HOST = rtl/bit_sync.sv rtl/reset_sync.sv rtl/ahb_slave.sv rtl/host_bridge.sv tests/unit/host/host_tb.sv
+UNIT_HOST_RUNS = basic:+test=basic host_reset:+test=host_reset core_reset:+test=core_reset \
+    basic_slow_core:+test=basic@+core_half_ps=3333 host_reset_fast_core:+test=host_reset@+core_half_ps=833 \
+    core_reset_fast_core:+test=core_reset@+core_half_ps=833 read_reset:+test=read_reset \
+    read_reset_fast_core:+test=read_reset@+core_half_ps=833 write_reset:+test=write_reset \
+    write_reset_fast_core:+test=write_reset@+core_half_ps=833 staging:+test=staging
+.PHONY: unit-sim
+unit-sim:
+	$(UNIT_SIM) build/unit_sim core_sequencer_tb sequencer_tb '^[0-9]+ passed, 0 failed$$' tests/unit/core/sequencer_tb.sv $(UNIT_CORE)
+	$(UNIT_SIM) build/unit_sim core_csr_tb csr_tb '^[0-9]+ passed, 0 failed$$' tests/unit/core/csr_tb.sv $(UNIT_CORE)
+	$(UNIT_SIM) build/unit_sim dp_lanes_8 dp_tb '^[0-9]+ passed, 0 failed$$' $(UNIT_DP)
+	UNIT_SIM_OPTIONS=-GLANES=4 $(UNIT_SIM) build/unit_sim dp_lanes_4 dp_tb '^dp_tb LANES=4: ' $(UNIT_DP)
+	$(UNIT_SIM) build/unit_sim rows_tb rows_tb '^PASS$$' $(UNIT_ROWS)
+	$(foreach run,$(UNIT_HOST_RUNS),UNIT_SIM_OPTIONS='$(subst @, ,$(lastword $(subst :, ,$(run))))' \
+	    $(UNIT_SIM) build/unit_sim host_$(firstword $(subst :, ,$(run))) host_tb '^BENCH PASS$$' $(UNIT_HOST) &&) true
+	$(UNIT_SIM) build/unit_sim clock_gate_tb clock_gate_tb '^BENCH PASS$$' rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+	    tests/unit/host/clock_gate_tb.sv
+
 # Testbench on the RTL, as the sign-off command runs it
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	scripts/ci_steps.sh model-test unit signoff-function eco12-function g1000-function g1000-unit g1000-unit-sim g1000-unit-sim-bad g1000-equiv ci-flow \
+	scripts/ci_steps.sh model-test unit unit-sim signoff-function eco12-function g1000-function g1000-unit g1000-unit-sim g1000-unit-sim-bad g1000-equiv ci-flow \
 	    g1000-check-pins g1000-check-pins-bad equivalence early check-scan check-reset check-rules \
 	    checks-bad
 

@@ -81,20 +81,20 @@ g1000-unit: g1000-src
 
 # The same unit benches in the project's simulator, in four states (tools/unit_sim.sh), and
 # the MAC bench there on a copy of the lane with row 7's negate bit dropped, which must fail
-G1000_UNIT_SIM = $(PIN) sh tools/unit_sim.sh
+G1000_UNIT_SIM = $(UNIT_SIM)
 G1000_UNIT_COMMON = tb/models/ICGx1_ASAP7_75t_L.sv $(G1000_SRC)/rtl/clock_gate.sv $(G1000_SRC)/rtl/prefix_adder.sv
 .PHONY: g1000-unit-sim g1000-unit-sim-bad
 g1000-unit-sim: g1000-src
-	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim mac_tb '^UNIT PASS$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/mac_lane.sv tests/unit/g1000_mac/mac_tb.sv
-	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim stream_out_tb '^stream_out: .*, 0 errors$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/stream_out.sv tests/unit/g1000_seq/stream_out_tb.sv
-	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim csr_tb '^csr: .*, 0 errors$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/csr.sv tests/unit/g1000_seq/csr_tb.sv
-	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim sequencer_tb '^sequencer: .*, 0 errors$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/sequencer.sv tests/unit/g1000_seq/sequencer_tb.sv
+	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim mac_tb mac_tb '^UNIT PASS$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/mac_lane.sv tests/unit/g1000_mac/mac_tb.sv
+	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim stream_out_tb stream_out_tb '^stream_out: .*, 0 errors$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/stream_out.sv tests/unit/g1000_seq/stream_out_tb.sv
+	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim csr_tb csr_tb '^csr: .*, 0 errors$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/csr.sv tests/unit/g1000_seq/csr_tb.sv
+	$(G1000_UNIT_SIM) $(G1000_DIR)/unit_sim sequencer_tb sequencer_tb '^sequencer: .*, 0 errors$$' $(G1000_UNIT_COMMON) $(G1000_SRC)/rtl/sequencer.sv tests/unit/g1000_seq/sequencer_tb.sv
 
 g1000-unit-sim-bad: g1000-src
 	@mkdir -p $(CHECKS_DIR)/mac_row7
 	sed -f tests/cases/checks/mac_row7.sed $(G1000_SRC)/rtl/mac_lane.sv > $(CHECKS_DIR)/mac_row7/mac_lane.sv
 	@! cmp -s $(G1000_SRC)/rtl/mac_lane.sv $(CHECKS_DIR)/mac_row7/mac_lane.sv || { echo "$@: the mutant changed nothing"; exit 1; }
-	@$(call EXPECT_FAIL,$(G1000_UNIT_SIM) $(CHECKS_DIR)/mac_row7 mac_tb '^UNIT PASS$$' $(G1000_UNIT_COMMON) $(CHECKS_DIR)/mac_row7/mac_lane.sv tests/unit/g1000_mac/mac_tb.sv,^UNIT FAIL [0-9]+ mismatches)
+	@$(call EXPECT_FAIL,$(G1000_UNIT_SIM) $(CHECKS_DIR)/mac_row7 mac_tb mac_tb '^UNIT PASS$$' $(G1000_UNIT_COMMON) $(CHECKS_DIR)/mac_row7/mac_lane.sv tests/unit/g1000_mac/mac_tb.sv,^UNIT FAIL [0-9]+ mismatches)
 
 # The README's picture of the 2.0 layout
 .PHONY: g1000-picture
