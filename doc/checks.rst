@@ -268,6 +268,8 @@ Release 2.0 adds checks of its own, each seen to fail:
      - The 2.0 floorplan with ``m_axis_tvalid`` moved to y = 100 um (``moved_pin.sed``): ``pin m_axis_tvalid: ...`` and ``FAIL 390 pins, 1 differences``. Before the grade copied release 1.0's pins, the check failed on the real 2.0 floorplan with 318 differences.
    * - unit benches of the 2.0 logic (``g1000-unit``)
      - Hand mutants in copies of the RTL, among them row 7's negate bit dropped (``0x8000 x 0x8000`` gives ``3fffc000``), the ``m_axis_tready`` halves of ``read_req`` swapped and ``row_step`` without its carry in. Each made its bench exit 1.
+   * - the same four unit benches in the project's simulator, in four states (``g1000-unit-sim``, ``g1000-unit-sim-bad``)
+     - The lane with row 7's negate bit left out of the constant row (``mac_row7.sed``): ``FAIL cycle 38 product: 00000000ffffc000, expected 0000000000000000`` and ``UNIT FAIL 1050548 mismatches``, exit 1. The first run of the unmodified MAC bench there failed too, with ``UNIT FAIL 8 mismatches`` in cycles 1 to 3: the lane's product and partial-product registers have no reset, so they were unknown while the bench compared them during its reset cycles, which a two-state build had hidden. The bench now compares from the first cycle after the reset. The release 1.x unit benches run in that simulator too (``unit-sim``) and passed there on their first run.
    * - equivalence of the 2.0 and 1.2 synthesized netlists (``g1000-equiv``)
      - Not planted for release 2.0. The same netlist comparison, as the release 1.2 ECO's equivalence stage, found the difference of the release 1.2 point search's first edit (above).
 

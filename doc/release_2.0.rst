@@ -32,7 +32,7 @@ The plan, the trial's paths and the change behind each path are in ``doc/plan.rs
 Verification
 ------------
 
-Release 1.2's bench passes on the 2.0 RTL with 98.9% line and 98.5% branch coverage, and all 30 drawn mutants are caught. The unit benches of the new logic check the product, the accumulators and the result against a model of the arithmetic, with random rows forced into the ``partial`` registers as scan can load them, and ``read_req``, ``read_row``, the register read and the split plan against models of release 1.2's function. Each was seen to fail on hand mutants.
+Release 1.2's bench passes on the 2.0 RTL with 98.9% line and 98.5% branch coverage, and all 30 drawn mutants are caught. The unit benches of the new logic check the product, the accumulators and the result against a model of the arithmetic, with random rows forced into the ``partial`` registers as scan can load them, and ``read_req``, ``read_row``, the register read and the split plan against models of release 1.2's function. Each was seen to fail on hand mutants. They run in Verilator (``make g1000-unit``) and in the project's simulator in four states (``make g1000-unit-sim``), both in CI; the four-state run found that the MAC bench compared unreset registers in its reset cycles, and the bench now starts comparing after the reset (``doc/checks.rst``).
 
 The 2.0 RTL is proven equal to release 1.2's through their synthesized netlists, register by register (``make g1000-equiv``: ``EQUIVALENT``, 21,656 points, product bits included). The sign-off's ``rtl`` check then proves the 2.0 layout's netlist equal to the 2.0 RTL at all 9,277 registers. With the carry-save product no multiplier bit is left to random simulation there, as about 160 were in releases 1.0 to 1.2.
 
@@ -78,5 +78,5 @@ Open
 
 - The flow leaves ``scan_en`` free, so its paths into ``hclk`` registers are repaired to the one-period crossing bound although neither sign-off mode has them (review G2).
 - Synthesis draws its cells anew for any change of the RTL text, and two placements of the same RTL differed by up to 59 ps at placement and 35 ps at global route (``runs/g1000_02.rst``, ``runs/g1000_04.rst``). The 2.0 layout has 11.5 ps of margin on its worst class in the flow's own timing and 20.7 ps in sign-off.
-- The MAC unit bench loads random rows into the ``partial`` registers by writing them from the bench, which Verilator accepts; another simulator may need ``force`` there. The unit benches read internal signal names, which releases 1.2 and 2.0 share.
+- The MAC unit bench loads random rows into the ``partial`` registers by writing them from the bench, as scan can load them. Both simulators that run it accept that, and the project's simulator warns that the register has a second writer (``tools/README.rst``); a simulator that refuses it would need ``force`` and ``release`` around the edge. The unit benches read internal signal names, which releases 1.2 and 2.0 share, and compare the MAC lane only from the first cycle after its reset, since its datapath registers have no reset.
 - Release 1.2's gaps stand (``doc/release_1.2.rst``).

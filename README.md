@@ -73,7 +73,7 @@ Figures through the SRAMs rest on their typical-only timing view and are estimat
 
 ## What is open
 
-- Release 2.0: the flow leaves `scan_en` free, so its paths into `hclk` registers are repaired although no sign-off mode has them. Two placements of the same 2.0 RTL differed by up to 35 ps at global route, against 11.5 ps of margin on the worst class in the flow's own timing, so a change of the 2.0 RTL may need more than one placement. The MAC unit bench writes into the partial-product registers directly, which Verilator accepts and another simulator may need `force` for, and the unit benches read internal signal names (`doc/release_2.0.rst`, Open).
+- Release 2.0: the flow leaves `scan_en` free, so its paths into `hclk` registers are repaired although no sign-off mode has them. Two placements of the same 2.0 RTL differed by up to 35 ps at global route, against 11.5 ps of margin on the worst class in the flow's own timing, so a change of the 2.0 RTL may need more than one placement. The MAC unit bench writes into the partial-product registers directly, which both simulators that run it accept (the project's simulator with a warning), and the unit benches read internal signal names (`doc/release_2.0.rst`, Open).
 - Release 1.1 is not signed off, and stays so: its goal on rerouted nets failed with 3,101 against 1,100 (`runs/eco_04.rst`), and its pending row and bound stand as they were. Release 1.2 is built on its layout and replaces it.
 - The earlier 1.2 layouts `eco_05` and `eco_07` missed the nets-rerouted bound (1,534 and 1,665), since the router moved untouched neighbours; their records stay (`runs/eco_05.rst`, `runs/eco_07.rst`). `eco_08` meets it with the held route.
 - The 1.2 bench checks the decode at six pages of every listed register and the other unlisted offsets at one page each; the model's tests cover every unlisted offset. An output-ring restart by a write of the register's own value at an alias would not be seen, since `OUT_COUNT` stays 0 in the case. The sign-off allows 12 bench runs and release 1.1 used them all, so the decode case is played after `host` in the `host` run, and the second `hclk` phase of the flag timing runs inside `sat_flags`. In a simulation without delays every phase that keeps the clock edges apart gives an access the same core cycle, so the second phase guards the bench more than the design. These and the older gaps are listed in `tests/cases/README.rst` of the patched copy.
@@ -89,15 +89,15 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of CI: model tests, the unit benches, the sign-off bench with coverage and mutants, the same of the release 1.2 patches on the copy that holds the 1.1 patches too (`eco12-function`), the same of release 2.0 with its unit benches, its equivalence with release 1.2 and its pin comparison, the flow through global placement and scan stitching with its checks, equivalence of the stitched netlist with the RTL, the early sign-off, and the project's own scan, reset and rule checks with their bad inputs |
+| `make ci` | the test command of CI: model tests, the unit benches in both simulators, the sign-off bench with coverage and mutants, the same of the release 1.2 patches on the copy that holds the 1.1 patches too (`eco12-function`), the same of release 2.0 with its unit benches in both simulators, its equivalence with release 1.2 and its pin comparison, the flow through global placement and scan stitching with its checks, equivalence of the stitched netlist with the RTL, the early sign-off, and the project's own scan, reset and rule checks with their bad inputs |
 | `make signoff` | rebuilds the release 1.0 layout, the release 1.1 ECO on it and the release 1.2 ECO on that to GDS, and release 2.0's layout from its RTL beside them, and runs the whole sign-off and the project's own checks on each (`signoff-base`, `signoff-eco`, `signoff-eco12`, `g1000-flow-signoff-base`), each sign-off beside the layouts still building (`scripts/signoff_releases.sh`); `SIGNOFF_FLAGS=--record` on a layout's first run, `SIGNOFF_FLAGS_ECO12` and `SIGNOFF_FLAGS_G1000` for one release alone |
 | `make eco-gds` | the release 1.1 ECO alone: patches, synthesis, cone transfer, placement, route, clear, repair, fill and GDS on the routed release 1.0 database (`doc/eco_1.1.rst`) |
 | `make eco12-gds` | the release 1.2 ECO alone: patches, synthesis, point search, equivalence before placement, placement, route, clear, repair, fill and GDS on the routed release 1.1 database (`doc/eco_1.2.rst`) |
 | `make eco-function`, `make eco12-function` | the patched model tests and the sign-off's bench, coverage and mutants of the 1.1 or the 1.2 configuration |
 | `make eco12-decode-mutants` | the 1.2 bench on four hand mutants of the new write decode, each of which must fail it |
-| `make unit` | the unit benches of the sequencer, datapath, row slices and host interface (`tests/unit/`) |
+| `make unit`, `make unit-sim` | the unit benches of the sequencer, datapath, row slices and host interface (`tests/unit/`), in Verilator and in the project's simulator in four states |
 | `make g1000-flow-gds` (any flow target after `g1000-flow-`) | release 2.0's layout: its sources in `build/g1000/src` (release 1.2's with `g1000/rtl.patch`), the 1 GHz constraints and the grade's settings, in `build/g1000/flow` |
-| `make g1000-function`, `make g1000-unit`, `make g1000-equiv` | release 1.2's bench with coverage and mutants on the 2.0 RTL, the unit benches of the new logic, and the register-by-register equivalence of the 2.0 and 1.2 synthesized netlists |
+| `make g1000-function`, `make g1000-unit`, `make g1000-unit-sim`, `make g1000-equiv` | release 1.2's bench with coverage and mutants on the 2.0 RTL, the unit benches of the new logic in Verilator and in the project's simulator (`g1000-unit-sim-bad` shows the MAC bench failing there on a mutant), and the register-by-register equivalence of the 2.0 and 1.2 synthesized netlists |
 | `make g1000-check-pins` | the pins of the 2.0 floorplan against release 1.0's (`g1000-check-pins-bad` shows it failing on a moved pin) |
 | `make class-record` | the worst setup path of each path class on a stage (`CLASS_STAGE`, `CLASS_TIMING` ideal, tree, groute or spef) |
 | `make handoff` | the hand-off views of release 2.0 in `build/handoff_2.0` (`make g1000-handoff` alone), with its RTL as plain source files, and of release 1.2 in `build/handoff`; for each: GDS, LEF abstract, Liberty of both modes at SS and FF, netlist, SPEF, SDC and the pin order, with the checks of the abstract, the models and the GDS, and the comparison of the abstract and pin order with release 1.0's (`doc/handoff.rst`) |
