@@ -1,12 +1,10 @@
 # Rawang-DSP
 
-Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio baseband SoC, one of four identical clusters. A sequencer with hardware loops steps through 128-bit control words; each word can move a 512-bit row between a 64 KB scratchpad (16 SRAM macros in four banks) and one of four very wide registers, and issue one SIMD operation on eight 16-bit lanes with 40-bit accumulators. Samples stream in and out on 128-bit AXI4-Stream ports, and the host configures the cluster over a 32-bit AHB-Lite slave. The block is built flat in ASAP7 for 900 MHz at the slow corner.
+Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio baseband SoC, one of four identical clusters. A sequencer with hardware loops steps through 128-bit control words; each word can move a 512-bit row between a 64 KB scratchpad (16 SRAM macros in four banks) and one of four very wide registers, and issue one SIMD operation on eight 16-bit lanes with 40-bit accumulators. Samples stream in and out on 128-bit AXI4-Stream ports, and the host configures the cluster over a 32-bit AHB-Lite slave. The block is built flat in ASAP7 in two speed grades with the same function, outline and pins: 1 GHz at the slow corner (release 2.0) and 900 MHz (releases 1.0, 1.1 and 1.2, of which 1.2 is current).
 
 ![Layout of release 2.0, run g1000_04](doc/images/g1000.png)
 
 The picture, made by `make g1000-picture` from the layout of run `g1000_04`, shows the 1 GHz grade's 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, and the `core_clk` tree above the leaf buffers. The release 1.2 picture of run `eco_08`, with its ECO's cells marked, is `doc/images/eco_1.2.png`, release 1.1's is `doc/images/eco_1.1.png`, and release 1.0's is `doc/images/floorplan.png`.
-
-The block comes in two speed grades: the 900 MHz grade (releases 1.0, 1.1 and 1.2) and the 1 GHz grade (release 2.0), with the same function, outline and pins.
 
 **Status of the 900 MHz grade: release 1.2 is signed off (`SIGNOFF PASS rawang_dsp-eco12`); release 1.1 is not signed off, because its ECO goal on rerouted nets was missed; release 1.0 stays signed off.** Release 1.2 makes every unlisted offset of the register window, 0x100 to 0xFFF included, read as 0 and ignore writes with OKAY, and raises the `ID` revision to 0x03 (`doc/interface.rst`, Register window decode and Revisions). It is a functional ECO on the release 1.1 layout `eco_03` (`doc/eco_1.2.rst`, `doc/release_1.2.rst`), and its layout is run `eco_08` (`runs/eco_08.rst`). A point search moves the loads of 44 nets onto 53 copied gates, in place of the 418 that a plain cone copy needed, and the edited netlist is proven equal to the patched synthesized netlist before placement. The route stage holds every other net as special wiring in a scratch design and splices the routed nets' wiring back, checked word for word, so that the ECO reroutes 489 nets against the bound of 1,124 that was derived before the first route (`runs/eco_05.rst`). The release run of commit df2bd95 (`runs/release_1.2.rst`) rebuilt all three layouts from a clean checkout as the recorded files and ended `SIGNOFF PASS rawang_dsp-eco12: 30 passed` for release 1.2 and `SIGNOFF PASS rawang_dsp: 29 passed` for release 1.0, with every own check passing; release 1.1 ended `SIGNOFF OPEN rawang_dsp-eco` on its one pending goal, as recorded for it, and `make handoff` wrote the 1.2 views with a LEF and pin order identical to release 1.0's (`doc/handoff.rst`). The release run of commit b483695 (`runs/release_2.0.rst`) gave the same three outcomes with the same figures and files.
 
