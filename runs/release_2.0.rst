@@ -4,7 +4,7 @@ release_2.0: make signoff and make handoff from a clean checkout
 Release run of commit b483695
 -----------------------------
 
-Release 2.0 was built from a fresh clone of commit b483695 with an empty ``build/`` folder (a link to a new folder under ``/var/cache``) and an empty ``HOME``, in a folder that has the locked limits beside it, so that the sign-off's ``lock`` check was judged in all four configurations. ``git status`` showed no change after the locked files were copied in, so the locked bench, model and patches are those of the commit. The commands were ``make signoff`` (``scripts/signoff_releases.sh``) and ``make handoff CPUS=8-14 THREADS=8``. ``make handoff`` was started when release 1.1's sign-off had ended and its cores were free, while release 2.0's sign-off still ran on CPUs 0 to 7; it reads only the 1.2 and 2.0 layouts and writes only ``build/handoff`` and ``build/handoff_2.0``. The stage stamps leave the CPU list out, so the handoff found every layout stage up to date. The commits after b483695 change run records, documents and the unit benches (the MAC bench now compares from the first cycle after the reset, and every unit bench also runs in the project's simulator, ``make unit-sim`` and ``make g1000-unit-sim``); none of them touches the RTL, the patches, the constraints, the flow, the ECO stages, the layout or sign-off checks, or the sign-off configurations, and ``make signoff`` and ``make handoff`` run none of the unit benches.
+Release 2.0 was built from a fresh clone of commit b483695 with an empty ``build/`` folder (a link to a new folder under ``/var/cache``) and an empty ``HOME``, in a folder that has the locked limits beside it, so that the sign-off's ``lock`` check was judged in all four configurations. ``git status`` showed no change after the locked files were copied in, so the locked bench, model and patches are those of the commit. The commands were ``make signoff`` (``scripts/signoff_releases.sh``) and ``make handoff CPUS=8-14 THREADS=8``. ``make handoff`` was started when release 1.1's sign-off had ended and its cores were free, while release 2.0's sign-off still ran on CPUs 0 to 7; it reads only the 1.2 and 2.0 layouts and writes only ``build/handoff`` and ``build/handoff_2.0``. The stage stamps leave the CPU list out, so the handoff found every layout stage up to date. The commits after b483695 change run records, documents and the unit benches (the MAC bench now compares from the first cycle after the reset, and every unit bench also runs in the project's simulator, through ``tools/unit_sim.sh`` and the new make targets ``unit-sim``, ``g1000-unit-sim`` and ``g1000-unit-sim-bad``, which CI runs); none of them touches the RTL, the patches, the constraints, the flow, the ECO stages, the layout or sign-off checks, or the sign-off configurations, and ``make signoff`` and ``make handoff`` run none of the unit benches.
 
 ``make signoff`` exited 0 after 2 hours 52 minutes, and ``make handoff`` exited 0 after 26 minutes (it ended three minutes after ``make signoff``).
 
