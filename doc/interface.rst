@@ -19,7 +19,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - cluster clock, 900 MHz (releases 1.x) or 1 GHz (release 2.0)
+     - cluster clock, up to 900 MHz (releases 1.x) or 1 GHz (releases 2.x), and at least 1.5 times the ``hclk`` frequency
    * - ``core_rst_n``
      - in
      - async
@@ -43,7 +43,7 @@ Ports
    * - ``hclk``
      - in
      -
-     - AHB clock, 300 MHz, asynchronous to ``core_clk``
+     - AHB clock, up to 300 MHz, asynchronous to ``core_clk``
    * - ``hresetn``
      - in
      - ``hclk``
@@ -74,7 +74,7 @@ The scratchpad holds 1,024 rows of 512 bits. A row is four 128-bit words, and wo
 
 There are four VWRs (0 to 3) of 512 bits. A datapath access names one 128-bit word of one VWR with a 4-bit word address ``{vwr[1:0], word[1:0]}``, so the 16 words of the four VWRs form one address space (word address 5 is VWR 1, word 1).
 
-The control store holds 256 control words of 128 bits.
+The control store holds 256 control words of 128 bits. Word 0 follows word 255 in sequence, also when a loop that ends on word 255 is left.
 
 Host address map
 ----------------
@@ -124,7 +124,7 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
      - ``STATUS``
      - RO
      - 0x1E
-     - bit 0 RUNNING, bit 1 HALTED, bit 2 DRAINED (halted and no issued word still in the pipeline), bit 3 IN_EMPTY (``IN_COUNT`` is 0), bit 4 OUT_FULL (``OUT_COUNT`` equals ``OUT_LEN``, so it is set while the output ring is disabled)
+     - bit 0 RUNNING, bit 1 HALTED (the inverse of RUNNING), bit 2 DRAINED (halted and no issued word still in the pipeline), bit 3 IN_EMPTY (``IN_COUNT`` is 0), bit 4 OUT_FULL (``OUT_COUNT`` equals ``OUT_LEN``, so it is set while the output ring is disabled)
    * - 0x00C
      - ``START_PC``
      - config
@@ -295,9 +295,9 @@ The sequencer is halted after reset. A write to ``CTRL`` acts on the bits that a
    * - STEP
      - while halted: issue exactly one control word from ``PC`` (all its issue cycles, and it may stall first), then halt again. Ignored while running.
    * - HALT
-     - while running: stop before the next control word that has not started to issue. A word that has issued some of its split cycles finishes them first. A word held by a stall is not issued and becomes ``PC``.
+     - while running: stop before the next control word that has not started to issue. A word that has issued some of its split cycles finishes them first. A split word that pops the input ring checks the ring only in its last issue cycle, so a HALT that reaches the core after the word's first issue cycle waits while the ring is empty. A word held by a stall is not issued and becomes ``PC``.
 
-RUNNING rises in the cycle after the START (or RESUME) write reaches the core, and the first word can issue in the third running cycle, after two fetch cycles. A HALT word issues with its row transfer and SIMD operation, and its issue cycle is the last running cycle. Between the two, every running cycle is an issue cycle of a word, a held cycle under one stall cause, or one of the two bubble cycles of a jump, so for a program that runs from START to a HALT word ``PERF_CYCLES`` = 2 + ``PERF_WORDS`` + the four stall counters + 2 for each jump taken. STEP sets RUNNING for its two fetch cycles, the held cycles and the issue cycles of its word.
+RUNNING rises in the cycle after the START (or RESUME) write reaches the core, and the first word can issue in the third running cycle, after two fetch cycles. A HALT word issues with its row transfer and SIMD operation, and its issue cycle is the last running cycle. Between the two, every running cycle is an issue cycle of a word, a held cycle under one stall cause, or one of the two bubble cycles of a jump, so for a program that runs from START to a HALT word ``PERF_CYCLES`` = 2 + ``PERF_WORDS`` + the four stall counters + 2 for each jump taken. STEP sets RUNNING for its two fetch cycles, the held cycles and the issue cycles of its word. After a CTRL HALT written while running, the last running cycle is the one in which the HALT reaches the core, or the last issue cycle of a split word that had started by then.
 
 After a HALT word the sequencer is halted with ``PC`` at the next address, as a control word that followed it would see it (a loop end in the HALT word is applied). Words already issued complete the pipeline whatever the sequencer does next. STATUS.DRAINED rises at most seven cycles after the last issue.
 
@@ -330,7 +330,7 @@ A control word has four parts: a row transfer, a SIMD operation, a scalar operat
      - scalar register for ``rt_src`` = 2
    * - [12]
      - ``rt_post``
-     - with ``rt_src`` = 1, step the address generator after use
+     - with ``rt_src`` = 1 in a load or store, step the address generator after use
    * - [22:13]
      - ``rt_row``
      - row number or row offset
@@ -441,12 +441,12 @@ Row addresses
 
 Row arithmetic is modulo 1,024. Address generator ``n`` gives row ``AGU_BASE[n] + AGU_OFFSET[n]``. With ``rt_post``, the offset then becomes ``AGU_OFFSET + AGU_STRIDE``, less ``AGU_LEN`` if that sum reaches ``AGU_LEN``.
 
-The input ring occupies rows ``IN_BASE`` to ``IN_BASE + IN_LEN - 1``. A load with ``rt_src`` = 3 pops the oldest full row and loads it. The output ring is alike, and a store with ``rt_src`` = 3 pushes into the next free row. The ring pointers are inside the cluster and restart at the first row of their ring after a core reset and after a config write to the ring's ``*_BASE`` or ``*_LEN``.
+The input ring occupies rows ``IN_BASE`` to ``IN_BASE + IN_LEN - 1``. A load with ``rt_src`` = 3 pops the oldest full row and loads it. The output ring is alike, and a store with ``rt_src`` = 3 pushes into the next free row. The ring pointers are inside the cluster and restart at the first row of their ring after a core reset and after a config write to the ring's ``*_BASE`` or ``*_LEN``. A restart by such a write drops the rows counted in ``IN_COUNT`` or ``OUT_COUNT``, and a row that the input stream writes in the cycle of the restart is dropped with them. Beats that the input stream holds are kept and fill the new ring from its first row. Rows that the output stream has read out of the scratchpad, the one read in the cycle of the restart included, are still sent.
 
 Scalar and control-flow operations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scalar operation takes effect at the end of the word's last issue cycle. The word's own relative addresses and row address use the old values, and the next word sees the new ones. ``sc_op`` = 3 sets an address generator's offset, and a ``rt_post`` step of the same word is overridden by it.
+A scalar operation takes effect at the end of the word's last issue cycle. The word's own relative addresses and row address use the old values, and the next word sees the new ones. ``sc_op`` = 3 sets an address generator's offset, and a ``rt_post`` step of the same generator in the same word is overridden by it.
 
 Loop level ``L`` is armed by a word with ``cf_op`` = 1, which sets its start, end and count. An armed loop is applied each time the word at its end address issues: if the count is above 1 it is decremented and the next word is the loop's start, otherwise the loop is disarmed and the next word follows in sequence. Where several armed loops end on the same word, the highest level is applied first, and each level that disarms passes the decision to the next lower armed level with the same end. The loop costs no cycles. The end address must be at least three words after the arming word, because the next two words are already being fetched. Nested loops re-arm an inner level from inside the outer body.
 
