@@ -5,6 +5,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco12/eco12.mk
+include g900/g900.mk
 include g1000/g1000.mk
 .DEFAULT_GOAL := all
 
@@ -51,7 +52,8 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl
         check-floorplan check-floorplan-bad check-floorplan-bad-outline timing-record ci-flow ci equivalence early clean-flow \
         model-test signoff-function unit
 
-all: check-place image
+# The layouts of the current releases, 1.3 at 900 MHz and 2.1 at 1 GHz
+all: g900-flow-gds g1000-flow-gds
 
 # Synthesis
 synth:
@@ -157,8 +159,7 @@ SIGNOFF_JOBS ?= 4
 # --record on the first whole run of a layout writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0, 1.1 and 1.2, each to its own sign-off and checks, with sign-offs beside the
-# layouts still building
+# Releases 1.3 and 2.1, each to its own sign-off and checks, beside each other
 signoff:
 	scripts/signoff_releases.sh
 

@@ -8,8 +8,8 @@ HANDOFF_MODES = func shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)-%))
 
 # Layout and mode constraints as the sign-off configuration names them. The views of the
-# current release come from the release 1.2 ECO's layout.
-HANDOFF_SIGNOFF_CONFIG ?= $(ECO12_CONFIG)
+# 900 MHz release come from release 1.3's layout.
+HANDOFF_SIGNOFF_CONFIG ?= $(G900_CONFIG)
 HANDOFF_CONFIG = python3 scripts/signoff_config.py $(HANDOFF_SIGNOFF_CONFIG) $(1)
 HANDOFF_DEF ?= $(shell $(call HANDOFF_CONFIG,files.def))
 HANDOFF_GDS ?= $(shell $(call HANDOFF_CONFIG,files.gds))
@@ -17,7 +17,7 @@ HANDOFF_SDC = $(shell $(call HANDOFF_CONFIG,sdc.$(1)))
 
 # The views wait for the flow's GDS. Views of another layout can be made without running
 # the flow, for example: make handoff HANDOFF_FLOW= HANDOFF_DEF=build/flow/9_route.def
-HANDOFF_FLOW ?= eco12-gds
+HANDOFF_FLOW ?= g900-flow-gds
 
 HANDOFF_INPUTS = $(HANDOFF_DEF) flow/settings.tcl flow/setup.tcl $(TOOL_FILES)
 HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -166,13 +166,14 @@ check-timing-model-bad: handoff-func-slow handoff-abstract
 	    { echo "check-timing-model-bad: failed, but not on the altered arc"; exit 1; }
 	@echo "check-timing-model-bad: failed as it must"
 
-# The SoC's floorplan takes the release 1.1 abstract unchanged only if its LEF and pin order
-# equal those of the release 1.0 layout, which are written again here from that layout.
+# The SoC's floorplan takes a release's abstract unchanged only if its LEF and pin order
+# equal those of release 1.0, which are written again here from release 1.0's floorplan. Its
+# abstract is the routed release 1.0 layout's, byte for byte (doc/handoff.rst).
 RELEASE_1_0_DIR = build/handoff_1.0
 
 .PHONY: check-handoff-same-abstract
 check-handoff-same-abstract: handoff-abstract
-	$(MAKE) --no-print-directory handoff-abstract HANDOFF_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) HANDOFF_FLOW=gds \
+	$(MAKE) --no-print-directory handoff-abstract HANDOFF_FLOW=floorplan HANDOFF_DEF=$(FLOW_DIR)/1_floorplan.def \
 	    HANDOFF_DIR=$(RELEASE_1_0_DIR)
 	cmp $(RELEASE_1_0_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
 	cmp $(RELEASE_1_0_DIR)/$(TOP)_pins.csv $(HANDOFF_DIR)/$(TOP)_pins.csv
