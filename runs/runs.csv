@@ -59,3 +59,6 @@ g1000_04,gds,6.3,0.0,7.4,0,0,7780.8,48879,"2.0 layout with release 1.0's pins co
 signoff_12,signoff,20.7,0.0,6.7,,0,7780.8,48879,first whole sign-off of release 2.0 on g1000_04 with --record: SIGNOFF PASS rawang_dsp_g1000 28 passed; own checks pass after two fixes to the checks themselves (runs/signoff_12.rst)
 g1000_04r,gds,,,,,0,,,g1000_04 rebuilt by make g1000-flow-gds from a clean clone of 2f3c18b with empty HOME in 34 min: final.def and final.gds the same files (runs/g1000_04.rst)
 release_2.0,signoff,20.7,0.0,6.7,0,0,7780.8,48879,"make signoff and make handoff from a clean checkout of b483695: the layouts of 1.0, 1.1, 1.2 and 2.0 rebuilt as the recorded files; SIGNOFF PASS rawang_dsp_g1000 29 passed with record, 1.2 and 1.0 PASS, 1.1 OPEN on its pending goal as recorded; every own and hand-off check passes; 2 h 52 min and 26 min (runs/release_2.0.rst)"
+g900_01,gds,12.0,0.0,8.4,0,0,7437.5,45222,"release 1.3 layout from its RTL with release 1.0's pins, beside g1000_05: flow setup +12.0 ps on extracted wires (perf_count carry), skew 75.5 ps with SRAM pins, latest sink 337.2 ps, 0 router markers (runs/g900_01.rst)"
+g1000_05,gds,-40.2,,8.9,0,0,7793.3,49500,"release 2.1 layout: flow WNS from scan_en into hclk registers, no sign-off mode; worst func class product sum -2.3 ps in the flow's timing, +12.9 ps in sign-off; latest sink 345.6 ps (runs/g1000_05.rst)"
+signoff_13,signoff,12.9,0.0,8.6,,0,,,"first whole sign-offs of releases 1.3 and 2.1 with --record: SIGNOFF PASS rawang_dsp_g900 (setup +20.7 ps) and rawang_dsp_g1000 (setup +12.9 ps), 28 passed each; own checks pass; 40 min with both layouts (runs/signoff_13.rst)"
