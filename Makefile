@@ -240,12 +240,13 @@ model-test:
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
 	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def -x checks build/cases tests/cases
 
-# Unit benches of the sequencer, datapath, row slices and host interface
-unit:
+# Unit benches of the sequencer, datapath, row slices and host interface. The host interface
+# bench runs on the current releases' bridge, from release 1.3's sources.
+unit: g900-src
 	$(PIN) bash tests/unit/core/run.sh
 	$(PIN) bash tests/unit/dp/run.sh
 	$(PIN) bash tests/unit/rows/run.sh
-	$(PIN) bash tests/unit/host/run.sh
+	HOST_RTL=$(G900_SRC)/rtl $(PIN) bash tests/unit/host/run.sh
 
 # The same unit benches in the project's simulator, in four states (tools/unit_sim.sh)
 UNIT_SIM = $(PIN) sh tools/unit_sim.sh
@@ -255,14 +256,21 @@ UNIT_DP = tb/models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv rtl/mac_lane.sv rtl/o
     tests/unit/dp/dp_tb.sv
 UNIT_ROWS = tb/models/ICGx1_ASAP7_75t_L.sv tests/unit/rows/fakeram_256x128.sv rtl/clock_gate.sv rtl/spad_ram.sv \
     rtl/row_slice.sv rtl/bank_arbiter.sv rtl/stream_in.sv rtl/stream_out.sv tests/unit/rows/rows_tb.sv
-UNIT_HOST = rtl/bit_sync.sv rtl/reset_sync.sv rtl/ahb_slave.sv rtl/host_bridge.sv tests/unit/host/host_tb.sv
+UNIT_HOST_BRIDGE = bit_sync.sv reset_sync.sv ahb_slave.sv host_bridge.sv
+UNIT_HOST = $(UNIT_HOST_BRIDGE:%=$(G900_SRC)/rtl/%) tests/unit/host/host_tb.sv
 UNIT_HOST_RUNS = basic:+test=basic host_reset:+test=host_reset core_reset:+test=core_reset \
     basic_slow_core:+test=basic@+core_half_ps=3333 host_reset_fast_core:+test=host_reset@+core_half_ps=833 \
     core_reset_fast_core:+test=core_reset@+core_half_ps=833 read_reset:+test=read_reset \
     read_reset_fast_core:+test=read_reset@+core_half_ps=833 write_reset:+test=write_reset \
-    write_reset_fast_core:+test=write_reset@+core_half_ps=833 staging:+test=staging
-.PHONY: unit-sim
-unit-sim:
+    write_reset_fast_core:+test=write_reset@+core_half_ps=833 staging:+test=staging \
+    core_reset_450:+test=core_reset@+core_half_ps=1111 core_reset_1000:+test=core_reset@+core_half_ps=500 \
+    core_reset_1000_hclk_100:+test=core_reset@+hclk_half_ps=5000@+core_half_ps=500 \
+    read_reset_1000:+test=read_reset@+core_half_ps=500 read_reset_1000_hclk_100:+test=read_reset@+hclk_half_ps=5000@+core_half_ps=500 \
+    reset_window:+test=reset_window reset_window_450:+test=reset_window@+core_half_ps=1111 \
+    reset_window_600:+test=reset_window@+core_half_ps=833 reset_window_1000:+test=reset_window@+core_half_ps=500 \
+    reset_window_1000_hclk_100:+test=reset_window@+hclk_half_ps=5000@+core_half_ps=500
+.PHONY: unit-sim unit-host-bad
+unit-sim: g900-src
 	$(UNIT_SIM) build/unit_sim core_sequencer_tb sequencer_tb '^[0-9]+ passed, 0 failed$$' tests/unit/core/sequencer_tb.sv $(UNIT_CORE)
 	$(UNIT_SIM) build/unit_sim core_csr_tb csr_tb '^[0-9]+ passed, 0 failed$$' tests/unit/core/csr_tb.sv $(UNIT_CORE)
 	$(UNIT_SIM) build/unit_sim dp_lanes_8 dp_tb '^[0-9]+ passed, 0 failed$$' $(UNIT_DP)
@@ -273,14 +281,26 @@ unit-sim:
 	$(UNIT_SIM) build/unit_sim clock_gate_tb clock_gate_tb '^BENCH PASS$$' rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv \
 	    tests/unit/host/clock_gate_tb.sv
 
+# The reset window run on release 1.2's bridge (rtl/, the same in releases 1.0 to 2.0), which
+# carries out a write answered ERROR after a short core reset, must fail
+unit-host-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call EXPECT_FAIL,UNIT_SIM_OPTIONS=+test=reset_window $(UNIT_SIM) $(CHECKS_DIR)/host_bad reset_window host_tb '^BENCH PASS$$' \
+	    $(UNIT_HOST_BRIDGE:%=rtl/%) tests/unit/host/host_tb.sv,^unit_sim: reset_window reported a failure)
+	@grep -q ': answered ERROR and carried out ' $(CHECKS_DIR)/host_bad/reset_window.log || \
+	    { echo "$@: failed, but not on a write carried out after the reset"; exit 1; }
+
 # Testbench on the RTL, as the sign-off command runs it
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The current releases: 1.3's sources through the flow, 2.1's function, unit benches and
+# equivalence with 1.3
 ci:
-	scripts/ci_steps.sh model-test unit unit-sim signoff-function eco12-function g1000-function g1000-unit g1000-unit-sim g1000-unit-sim-bad g1000-equiv ci-flow \
-	    g1000-check-pins g1000-check-pins-bad equivalence early check-scan check-reset check-rules \
-	    checks-bad
+	scripts/ci_steps.sh model-test unit unit-sim unit-host-bad g900-function g1000-function g1000-unit g1000-unit-sim \
+	    g1000-unit-sim-bad g1000-equiv g900-flow-ci-flow g900-check-pins g1000-check-pins g1000-check-pins-bad \
+	    g900-flow-equivalence g900-flow-early g900-flow-check-scan g900-flow-check-reset g900-flow-check-rules \
+	    g900-flow-checks-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/4_stitch.v $(STAMPS) $(LOGS) \

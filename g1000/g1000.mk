@@ -103,7 +103,7 @@ g1000-picture:
 
 # Hand-off views of release 2.1, with its RTL as plain source files. The timing models may be
 # pessimistic by 1% of the 1 GHz period. make handoff writes them beside release 1.3's.
-G1000_HANDOFF_DIR := build/handoff_2.0
+G1000_HANDOFF_DIR := build/handoff_2.1
 .PHONY: g1000-handoff
 g1000-handoff: g1000-src
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF_CONFIG=$(G1000_CONFIG) HANDOFF_DIR=$(G1000_HANDOFF_DIR) \

@@ -6,10 +6,10 @@ module host_tb;
 
   // core_clk runs at 911 MHz rather than 900, so that its phase against
   // hclk sweeps through a full period every 27 hclk cycles. Other runs set
-  // core_half_ps for a slower core, which uncovers handshake steps that a fast
-  // core hides in zero-delay simulation.
-  localparam real HCLK_HALF = 1.667;
-  real core_half = 0.549;
+  // core_half_ps and hclk_half_ps for other ratios. A slower core uncovers
+  // handshake steps that a fast core hides in zero-delay simulation.
+  int  hclk_half_ps = 1667;
+  int  core_half_ps = 549;
 
   // Transfer kinds for the master queue
   localparam int KIND_NONSEQ = 0;
@@ -23,7 +23,7 @@ module host_tb;
   localparam int RESULT_ERROR = 2;
   localparam int RESULT_RESET = 3;
 
-  localparam int QUEUE_SIZE = 8192;
+  localparam int QUEUE_SIZE = 16384;
 
   logic         hclk = 1'b0;
   logic         hresetn = 1'b0;
@@ -61,8 +61,22 @@ module host_tb;
   logic         rsp_error;
   logic [31:0]  rsp_rdata;
 
-  always #(HCLK_HALF) hclk = ~hclk;
-  always #(core_half) core_clk = ~core_clk;
+  // Clocks
+  // Each clock reads its plusarg before its first edge, so that every edge
+  // is a whole number of its half periods from time 0.
+  initial begin
+    if ($value$plusargs("hclk_half_ps=%d", hclk_half_ps)) begin
+      $display("hclk half period %0d ps", hclk_half_ps);
+    end
+    forever #(real'(hclk_half_ps) / 1000.0) hclk = ~hclk;
+  end
+
+  initial begin
+    if ($value$plusargs("core_half_ps=%d", core_half_ps)) begin
+      $display("core_clk half period %0d ps", core_half_ps);
+    end
+    forever #(real'(core_half_ps) / 1000.0) core_clk = ~core_clk;
+  end
 
   // Devices under test
   ahb_slave u_ahb_slave (
@@ -130,7 +144,9 @@ module host_tb;
   // 0x0FF0 and the word at busy_address answer with an error and no effect.
   // A write answers with a tag of its address and data, which the slave drops
   // but the bridge monitor below checks, so that a response given to the wrong
-  // access is seen even when that access is a write.
+  // access is seen even when that access is a write. Both logs carry the time
+  // of the core_clk edge, so that the reset checks can place every effect and
+  // every response against a core reset.
   logic [31:0]  csr_store [0:1023];
   logic [127:0] cstore_store [0:255];
   logic [127:0] spad_store [0:4095];
@@ -141,13 +157,19 @@ module host_tb;
   logic [16:0]  busy_address = 17'h1FFFF;
   logic         pending_error;
   logic [31:0]  pending_rdata;
+  logic [16:0]  pending_addr = '0;
+  logic         pending_write = 1'b0;
   int           core_accesses = 0;
   int           core_writes_at [int];
   logic         model_fault = 1'b0;
 
-  // Writes that took effect, in order
+  // Writes that took effect, and responses given, in order
   logic [16:0]  write_log_addr [$];
   logic [127:0] write_log_data [$];
+  realtime      write_log_time [$];
+  logic [16:0]  response_log_addr [$];
+  logic         response_log_write [$];
+  realtime      response_log_time [$];
 
   function automatic logic [127:0] memory_word(input logic [16:0] address);
     if (address[16]) begin
@@ -199,6 +221,8 @@ module host_tb;
       if (take) begin
         refused = (req_addr == 17'h00FF0) || (req_addr == busy_address);
         pending_error <= refused;
+        pending_addr <= req_addr;
+        pending_write <= req_write;
         if (req_write) begin
           core_writes_at[req_addr] = core_writes_at.exists(req_addr) ? core_writes_at[req_addr] + 1 : 1;
           pending_rdata <= write_tag(req_addr, req_wdata);
@@ -210,6 +234,7 @@ module host_tb;
         if (req_write && !refused) begin
           write_log_addr.push_back(req_addr);
           write_log_data.push_back(req_wdata);
+          write_log_time.push_back($realtime);
           if (req_addr[16:12] == 5'h00) begin
             csr_store[req_addr[11:2]] <= req_wdata[31:0];
           end else if (req_addr[16]) begin
@@ -224,6 +249,9 @@ module host_tb;
       end else if (core_countdown == 0) begin
         rsp_valid <= 1'b1;
         core_countdown <= -1;
+        response_log_addr.push_back(pending_addr);
+        response_log_write.push_back(pending_write);
+        response_log_time.push_back($realtime);
       end
     end
   end
@@ -274,11 +302,15 @@ module host_tb;
   logic [31:0] queue_rdata [QUEUE_SIZE];
   int          queue_waits [QUEUE_SIZE];
   int          queue_first_error [QUEUE_SIZE];
+  int          queue_address_cycle [QUEUE_SIZE];
+  int          queue_answer_cycle [QUEUE_SIZE];
   int          queue_count = 0;
   int          next_index = 0;
   int          data_index = -1;
   int          data_error_cycles = 0;
   longint      hclk_cycle = 0;
+  longint      watchdog_cycles = 60000;
+  int          reset_fall_cycle = -1;
   int          errors = 0;
 
   // A one-cycle hresetn can be high again by the falling edge, so the
@@ -332,6 +364,15 @@ module host_tb;
         fail("ERROR first cycle not followed by the last one");
       end
 
+      // An access in flight when core_rst_n falls is answered by the 12th
+      // hclk edge after the fall
+      if (data_index >= 0 && (hresp || hreadyout) && queue_answer_cycle[data_index] < 0) begin
+        queue_answer_cycle[data_index] = int'(hclk_cycle);
+        if (reset_fall_cycle >= 0 && queue_address_cycle[data_index] <= reset_fall_cycle && int'(hclk_cycle) - reset_fall_cycle > 12) begin
+          fail($sformatf("access at %h answered %0d hclk edges after core_rst_n fell", queue_addr[data_index], int'(hclk_cycle) - reset_fall_cycle));
+        end
+      end
+
       hwdata <= (data_index >= 0 && queue_write[data_index]) ? queue_wdata[data_index] : 32'hBAD0_BAD0;
 
       if (hreadyout) begin
@@ -351,6 +392,7 @@ module host_tb;
             KIND_BUSY: htrans <= 2'b01;
             default: htrans <= 2'b10;
           endcase
+          queue_address_cycle[next_index] = int'(hclk_cycle) + 1;
           if (queue_kind[next_index] == KIND_NONSEQ) begin
             data_index = next_index;
             queue_waits[data_index] = 0;
@@ -390,6 +432,8 @@ module host_tb;
     queue_rdata[index] = 32'd0;
     queue_waits[index] = 0;
     queue_first_error[index] = -1;
+    queue_address_cycle[index] = -1;
+    queue_answer_cycle[index] = -1;
     queue_count = queue_count + 1;
     return index;
   endfunction
@@ -415,13 +459,23 @@ module host_tb;
     hclk_cycles(1);
   endtask
 
+  // Results never return to pending, so the scan resumes where it stopped
+  int settled_count = 0;
+
   function automatic bit queue_settled();
-    for (int i = 0; i < queue_count; i++) begin
-      if (queue_result[i] == RESULT_PENDING) begin
-        return 1'b0;
-      end
+    while (settled_count < queue_count && queue_result[settled_count] != RESULT_PENDING) begin
+      settled_count = settled_count + 1;
     end
-    return 1'b1;
+    return settled_count == queue_count;
+  endfunction
+
+  function automatic string result_name(input int result);
+    case (result)
+      RESULT_OKAY: return "OKAY";
+      RESULT_ERROR: return "ERROR";
+      RESULT_RESET: return "cut by hresetn";
+      default: return "pending";
+    endcase
   endfunction
 
   task automatic expect_result(input int index, input int result, input string what);
@@ -567,6 +621,147 @@ module host_tb;
       end else if (write_log_data[i] !== data) begin
         fail($sformatf("%s: %h written at %h, expected %h", what, write_log_data[i], address, data));
       end
+    end
+  endtask
+
+  // Core reset timing
+  // The core does its last work before a reset at the second core_clk edge
+  // after core_rst_n falls (core_reset_edge), and its first work after the
+  // reset at the third edge after the pin rises, one edge past
+  // core_release_edge. The last rising edge of each clock is kept in ps, so
+  // that the tests can place the pin clear of both clocks.
+  realtime core_reset_edge = 0.0;
+  realtime core_release_edge = 0.0;
+  realtime reset_fall_time = 0.0;
+  int      edges_since_fall = 0;
+  int      edges_since_rise = 0;
+  longint  hclk_edge_ps = 0;
+  longint  core_edge_ps = 0;
+
+  // The time goes through a variable, because Verilator rounds $realtime to
+  // whole ns when it is cast to an integer in one expression.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge hclk) begin
+    hclk_edge_ps = now_ps();
+  end
+
+  always @(negedge core_rst_n) begin
+    reset_fall_cycle = int'(hclk_cycle);
+    reset_fall_time = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    core_edge_ps = now_ps();
+    if (core_rst_n === 1'b0) begin
+      edges_since_rise = 0;
+      edges_since_fall = edges_since_fall + 1;
+      if (edges_since_fall == 2) begin
+        core_reset_edge = $realtime;
+      end
+      if (edges_since_fall == 3 && core_rst !== 1'b1) begin
+        fail("core not in reset two core_clk edges after core_rst_n fell");
+      end
+    end else begin
+      edges_since_fall = 0;
+      edges_since_rise = edges_since_rise + 1;
+      if (edges_since_rise == 2) begin
+        core_release_edge = $realtime;
+      end
+      if (edges_since_rise == 3 && core_rst !== 1'b0) begin
+        fail("core still in reset two core_clk edges after core_rst_n rose");
+      end
+    end
+  end
+
+  task automatic wait_until_ps(input longint at);
+    longint now;
+    now = now_ps();
+    if (at > now) begin
+      #(real'(at - now) / 1000.0);
+    end
+  endtask
+
+  function automatic bit near_edge(input longint at, input longint edge_ps, input longint period_ps);
+    longint phase;
+    phase = (at - edge_ps) % period_ps;
+    return phase < 2 || phase > period_ps - 2;
+  endfunction
+
+  // A pin change in the same time step as a clock edge would leave the order
+  // to the simulator, so the change is moved 2 ps at a time until it is clear
+  // of both clocks.
+  function automatic longint clear_of_edges(input longint at);
+    longint moved;
+    moved = at;
+    while (near_edge(moved, hclk_edge_ps, 2 * hclk_half_ps) || near_edge(moved, core_edge_ps, 2 * core_half_ps)) begin
+      moved = moved + 2;
+    end
+    return moved;
+  endfunction
+
+  // Judges an access around a core reset from the core model's logs since
+  // write_start and response_start. The core answers it once at most. It is
+  // answered OKAY exactly when the core answered it before entering reset or
+  // after leaving it, and a read then carries data. A write takes effect once
+  // at most, and exactly once if answered OKAY. A write answered ERROR may
+  // have taken effect only up to core_reset_edge.
+  task automatic judge_access(input int index, input logic [16:0] core_address, input logic [127:0] data,
+                              input int write_start, input int response_start, input string what,
+                              output int effects, output bit late);
+    int answers;
+    realtime answered_at;
+    realtime effect_at;
+    bit answered_out_of_reset;
+
+    answers = 0;
+    answered_at = 0.0;
+    for (int i = response_start; i < response_log_addr.size(); i++) begin
+      if (response_log_addr[i] === core_address && response_log_write[i] === queue_write[index]) begin
+        answers = answers + 1;
+        answered_at = response_log_time[i];
+      end
+    end
+    effects = 0;
+    effect_at = 0.0;
+    late = 1'b0;
+    if (queue_write[index]) begin
+      for (int i = write_start; i < write_log_addr.size(); i++) begin
+        if (write_log_addr[i] === core_address && write_log_data[i] === data) begin
+          effects = effects + 1;
+          effect_at = write_log_time[i];
+          late = late | (write_log_time[i] > core_reset_edge);
+        end
+      end
+    end
+
+    if (answers > 1 || effects > 1) begin
+      fail($sformatf("%s: carried out %0d times", what, answers > effects ? answers : effects));
+    end
+    if (queue_result[index] == RESULT_PENDING) begin
+      fail({what, ": not answered"});
+      return;
+    end
+    answered_out_of_reset = answers == 1 && (answered_at < core_reset_edge || answered_at > core_release_edge);
+    if (answered_out_of_reset && queue_result[index] != RESULT_OKAY) begin
+      fail($sformatf("%s: the core answered %.3f ns after core_rst_n fell, with its last edge before the reset at %.3f ns, but the access ended %s",
+                     what, answered_at - reset_fall_time, core_reset_edge - reset_fall_time, result_name(queue_result[index])));
+    end else if (!answered_out_of_reset && queue_result[index] != RESULT_ERROR) begin
+      fail($sformatf("%s: the core gave no answer out of reset, but the access ended %s", what, result_name(queue_result[index])));
+    end else if (!queue_write[index] && queue_result[index] == RESULT_OKAY) begin
+      expect_read(index, data[31:0], what);
+    end
+
+    if (queue_write[index] && queue_result[index] == RESULT_OKAY && effects != 1) begin
+      fail({what, ": answered OKAY but not carried out"});
+    end
+    if (queue_write[index] && queue_result[index] == RESULT_ERROR && late) begin
+      fail($sformatf("%s: answered ERROR and carried out %.3f ns after core_rst_n fell, with the core's last edge before the reset at %.3f ns",
+                     what, effect_at - reset_fall_time, core_reset_edge - reset_fall_time));
     end
   endtask
 
@@ -770,6 +965,15 @@ module host_tb;
     int errored = 0;
     int errored_taken = 0;
     int short_errored = 0;
+    int short_taken = 0;
+    int short_cycles;
+    int write_start;
+    int response_start;
+    int effects;
+    bit late;
+    logic [31:0] old_value;
+    int count;
+    string what;
 
     // Idle pulse, then an access as soon as core_down falls
     index[0] = push_write(17'h00080, 32'h0BAD_CAFE);
@@ -825,6 +1029,8 @@ module host_tb;
     worst = 0;
     for (int offset = 0; offset < 24; offset++) begin
       address = 17'(17'h00600 + 4 * offset);
+      write_start = write_log_addr.size();
+      response_start = response_log_addr.size();
       index[0] = push_write(address, 32'(32'hF000_0000 + offset));
       repeat (2 + offset) @(posedge core_clk);
       @(negedge core_clk);
@@ -841,6 +1047,11 @@ module host_tb;
       hclk_cycles(3);
       core_rst_n = 1'b1;
       wait_core_up();
+      wait_core_idle();
+      judge_access(index[0], address, {96'd0, 32'(32'hF000_0000 + offset)}, write_start, response_start,
+                   $sformatf("write with core_rst_n falling %0d core_clk cycles into it", 2 + offset), effects, late);
+      judge_access(index[1], 17'h00404, {96'd0, csr_store[17'h00404 >> 2]}, write_start, response_start,
+                   "read while core is down", count, late);
       index[2] = push_read(17'h00404);
       index[3] = push_read(address);
       wait_all();
@@ -859,7 +1070,7 @@ module host_tb;
     end
     $display("writes answered ERROR at a core reset: %0d of 24, of which %0d took effect", errored, errored_taken);
     $display("FIGURE core_down_error_cycles %0d", worst);
-    if (worst > 5) begin
+    if (worst > 12) begin
       fail($sformatf("ERROR began %0d hclk cycles after core_rst_n fell", worst));
     end
 
@@ -869,6 +1080,9 @@ module host_tb;
       core_latency = latency;
       for (int offset = 0; offset < 40; offset++) begin
         address = 17'(17'h00800 + 4 * offset);
+        old_value = csr_store[address[11:2]];
+        write_start = write_log_addr.size();
+        response_start = response_log_addr.size();
         index[0] = push_write(address, 32'(32'h7000_0000 + offset + 64 * latency));
         index[1] = push_read(17'h00404);
         index[2] = push_read(17'h0040C);
@@ -888,6 +1102,16 @@ module host_tb;
         end
         core_rst_n = 1'b1;
         wait_core_up();
+        wait_core_idle();
+        what = $sformatf("traffic with core_rst_n falling %0d core_clk cycles in, latency %0d", offset, latency);
+        judge_access(index[0], address, {96'd0, 32'(32'h7000_0000 + offset + 64 * latency)}, write_start, response_start,
+                     {"write in ", what}, effects, late);
+        judge_access(index[1], 17'h00404, {96'd0, csr_store[17'h00404 >> 2]}, write_start, response_start,
+                     {"read in ", what}, count, late);
+        judge_access(index[2], 17'h0040C, {96'd0, csr_store[17'h0040C >> 2]}, write_start, response_start,
+                     {"read in ", what}, count, late);
+        judge_access(index[3], address, {96'd0, effects == 1 ? 32'(32'h7000_0000 + offset + 64 * latency) : old_value},
+                     write_start, response_start, {"read back in ", what}, count, late);
         index[3] = push_read(address);
         wait_all();
         if (queue_result[index[0]] == RESULT_OKAY) begin
@@ -896,28 +1120,42 @@ module host_tb;
       end
     end
 
-    // Shortest pulse (four core_clk cycles) during a write, then a read
-    // queued right behind it, at each offset
+    // Shortest pulse during a write, then a read queued right behind it, at
+    // each offset. The pulse is four core_clk cycles, or more where that is
+    // not longer than one hclk period and 0.1 ns.
     core_latency = 2;
+    short_cycles = 4;
+    while (short_cycles * 2 * core_half_ps <= 2 * hclk_half_ps + 100) begin
+      short_cycles = short_cycles + 1;
+    end
     for (int offset = 0; offset < 12; offset++) begin
       address = 17'(17'h00700 + 4 * offset);
       index[0] = push_write(17'h00408, 32'(32'h9000_0000 + offset));
       wait_all();
+      write_start = write_log_addr.size();
+      response_start = response_log_addr.size();
       index[0] = push_write(address, 32'(32'h8000_0000 + offset));
       index[1] = push_read(17'h00408);
       repeat (offset) @(posedge core_clk);
       @(negedge core_clk);
       core_rst_n = 1'b0;
-      repeat (4) @(negedge core_clk);
+      repeat (short_cycles) @(negedge core_clk);
       core_rst_n = 1'b1;
       wait_all();
       if (queue_result[index[1]] == RESULT_OKAY) begin
         expect_read(index[1], 32'(32'h9000_0000 + offset), "read next to a short core reset");
       end
+      wait_core_up();
+      wait_core_idle();
+      what = $sformatf("short core reset at core_clk offset %0d", offset);
+      judge_access(index[0], address, {96'd0, 32'(32'h8000_0000 + offset)}, write_start, response_start,
+                   {"write at a ", what}, effects, late);
+      judge_access(index[1], 17'h00408, {96'd0, 32'(32'h9000_0000 + offset)}, write_start, response_start,
+                   {"read next to a ", what}, count, late);
       if (queue_result[index[0]] == RESULT_ERROR) begin
         short_errored = short_errored + 1;
+        short_taken = short_taken + effects;
       end
-      wait_core_up();
       index[2] = push_read(17'h00408);
       wait_all();
       expect_read(index[2], 32'(32'h9000_0000 + offset), "read after a short core reset");
@@ -926,7 +1164,8 @@ module host_tb;
       end
     end
 
-    $display("writes answered ERROR at a four-cycle core reset: %0d of 12", short_errored);
+    $display("writes answered ERROR at the shortest core reset (%0d core_clk cycles): %0d of 12, of which %0d took effect before the reset",
+             short_cycles, short_errored, short_taken);
 
     // A core reset between quarter writes leaves the staging word whole
     index[0] = push_write(17'h1F000, 32'h6666_0000);
@@ -960,6 +1199,9 @@ module host_tb;
     int check_index;
     int offset;
     int position;
+    int response_start;
+    int effects;
+    bit late;
     logic [16:0] address;
     logic [31:0] data;
     logic [127:0] word;
@@ -993,6 +1235,7 @@ module host_tb;
             end
           endcase
 
+          response_start = response_log_addr.size();
           index = push_read(address);
           @(posedge req_valid);
           repeat (core_latency + 2 + offset) @(posedge core_clk);
@@ -1022,9 +1265,8 @@ module host_tb;
             position_error[position] = position_error[position] + 1;
             expect_result(index, RESULT_ERROR, "read at a core reset");
           end
-          if (position >= 1 && queue_result[index] != RESULT_OKAY) begin
-            fail($sformatf("%s read at offset %0d: acknowledge reached hclk no later than the reset, answered ERROR", kind_name[kind], offset));
-          end
+          judge_access(index, address, {96'd0, data}, write_log_addr.size(), response_start,
+                       $sformatf("%s read at core reset offset %0d", kind_name[kind], offset), effects, late);
 
           // The next read gets its own data
           check_index = push_read(17'h00404);
@@ -1370,14 +1612,208 @@ module host_tb;
     $display("staging words checked: %0d", words_checked);
   endtask
 
+  function automatic string window_kind_name(input int kind);
+    case (kind)
+      0: return "register write";
+      1: return "START write";
+      default: return "quarter-3 commit";
+    endcase
+  endfunction
+
+  // One write against a core reset. The slave samples its address phase
+  // lead_ps after core_rst_n falls (before the fall if lead_ps is negative),
+  // and the pin stays low for low_ps. A read of the same location follows,
+  // sampled at the fourth hclk edge after the pin rises or later, and must get
+  // the value that the write log gives. Kind 3 places no write, so that the
+  // read is sampled exactly at the fourth edge.
+  task automatic reset_window_access(input int kind, input int serial, input longint lead_ps, input longint low_ps,
+                                     output int result, output int effects, output bit late, output int answer_edges);
+    logic [16:0] address;
+    logic [16:0] core_address;
+    logic [127:0] data;
+    logic [127:0] old_word;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int index = -1;
+    int check;
+    int write_start;
+    int response_start;
+    int address_cycle;
+    int rise_cycle;
+    int count;
+    longint address_edge_ps;
+    longint fall_ps;
+    longint rise_ps;
+    string what;
+
+    case (kind)
+      0: begin
+        core_address = 17'(17'h00800 + 4 * (serial % 256));
+        address = core_address;
+        data = {96'd0, 8'hA0, 24'(serial)};
+        old_value = csr_store[core_address[11:2]];
+        new_value = data[31:0];
+      end
+      1: begin
+        core_address = 17'h00004;
+        address = core_address;
+        data = 128'd1;
+        csr_store[1] = 32'd0;
+        old_value = 32'd0;
+        new_value = 32'd1;
+      end
+      3: begin
+        core_address = 17'(17'h00C00 + 4 * (serial % 64));
+        address = core_address;
+        data = 128'd0;
+        old_value = csr_store[core_address[11:2]];
+        new_value = old_value;
+      end
+      default: begin
+        core_address = serial % 2 == 0 ? {5'h01, 8'(serial), 4'd0} : {1'b1, 12'(serial), 4'd0};
+        address = core_address + 17'd12;
+        old_word = test_word(serial, 9);
+        data = test_word(serial, 10);
+        old_value = old_word[127:96];
+        new_value = data[127:96];
+        preload_word(core_address, old_word);
+        for (int quarter = 0; quarter < 3; quarter++) begin
+          void'(push_write(core_address + 17'(4 * quarter), data[32 * quarter +: 32]));
+        end
+        wait_all();
+      end
+    endcase
+    write_start = write_log_addr.size();
+    response_start = response_log_addr.size();
+
+    // Queued just after a falling edge, so driven at the next one and
+    // sampled one and a half hclk periods from now
+    @(negedge hclk);
+    #0.1;
+    if (kind != 3) begin
+      index = push_write(address, kind == 2 ? data[127:96] : data[31:0]);
+    end
+    address_cycle = int'(hclk_cycle) + 2;
+    address_edge_ps = hclk_edge_ps + 4 * hclk_half_ps;
+    fall_ps = clear_of_edges(address_edge_ps - lead_ps);
+    wait_until_ps(fall_ps);
+    core_rst_n = 1'b0;
+    rise_ps = clear_of_edges(fall_ps + low_ps);
+    wait_until_ps(rise_ps);
+    core_rst_n = 1'b1;
+    rise_cycle = int'(hclk_cycle);
+    hclk_cycles(3);
+    check = push_read(address);
+    wait_all();
+    wait_core_up();
+    wait_core_idle();
+
+    if (kind == 3) begin
+      what = $sformatf("read of %h after core_rst_n low %.3f ns", core_address, real'(rise_ps - fall_ps) / 1000.0);
+      if (queue_address_cycle[check] != rise_cycle + 4) begin
+        fail({what, ": not sampled at the fourth hclk edge after the rise"});
+      end
+      expect_read(check, old_value, what);
+      result = queue_result[check];
+      effects = 0;
+      late = 1'b0;
+      answer_edges = 0;
+      return;
+    end
+    what = $sformatf("%s at %h, core_rst_n low %.3f ns from %.3f ns before the address phase", window_kind_name(kind),
+                     core_address, real'(rise_ps - fall_ps) / 1000.0, real'(address_edge_ps - fall_ps) / 1000.0);
+    if (queue_address_cycle[index] != address_cycle) begin
+      fail({what, ": address phase not at the planned edge"});
+    end
+    logged_writes(write_start, core_address, data, what, count);
+    judge_access(index, core_address, data, write_start, response_start, what, effects, late);
+    expect_read(check, effects == 1 ? new_value : old_value, {what, ", read after the reset"});
+    result = queue_result[index];
+    answer_edges = queue_answer_cycle[index] - reset_fall_cycle;
+  endtask
+
+  // Writes with the fall of core_rst_n anywhere in the hclk period before
+  // their address phase, in 64 steps, and in four steps of the period after
+  // it. The pin is held for the shortest time allowed (four core_clk cycles
+  // and one hclk period, whichever is longer, plus 0.1 ns) and for five longer
+  // times. The same pulses without a write check the read at the fourth hclk
+  // edge after the rise.
+  task automatic test_reset_window();
+    localparam int PHASES = 64;
+    localparam int LATE_PHASES = 4;
+    longint period_ps;
+    longint shortest_ps;
+    longint low_ps [6];
+    longint lead_ps;
+    int serial = 0;
+    int worst = 0;
+    int okay;
+    int errored;
+    int errored_before;
+    int errored_after;
+    int result;
+    int effects;
+    bit late;
+    int answer_edges;
+
+    period_ps = 2 * hclk_half_ps;
+    shortest_ps = (8 * core_half_ps > period_ps ? 8 * core_half_ps : period_ps) + 100;
+    low_ps[0] = shortest_ps;
+    low_ps[1] = shortest_ps + 500;
+    low_ps[2] = shortest_ps + 1000;
+    low_ps[3] = shortest_ps + 1500;
+    low_ps[4] = shortest_ps + 2500;
+    low_ps[5] = 2 * period_ps > shortest_ps ? 2 * period_ps : shortest_ps + period_ps;
+    core_latency = 2;
+    core_busy = 0;
+
+    foreach (low_ps[length]) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        okay = 0;
+        errored = 0;
+        errored_before = 0;
+        errored_after = 0;
+        for (int step = 0; step < PHASES + LATE_PHASES; step++) begin
+          if (step < PHASES) begin
+            lead_ps = period_ps * (2 * step + 1) / (2 * PHASES);
+          end else begin
+            lead_ps = -(period_ps * (2 * (step - PHASES) + 1) / (2 * LATE_PHASES));
+          end
+          serial = serial + 1;
+          reset_window_access(kind, serial, lead_ps, low_ps[length], result, effects, late, answer_edges);
+          if (result == RESULT_OKAY) begin
+            okay = okay + 1;
+          end else if (result == RESULT_ERROR) begin
+            errored = errored + 1;
+            if (effects > 0 && late) begin
+              errored_after = errored_after + 1;
+            end else if (effects > 0) begin
+              errored_before = errored_before + 1;
+            end
+          end
+          if (answer_edges > worst) begin
+            worst = answer_edges;
+          end
+        end
+        if (kind == 3) begin
+          $display("reads at the fourth hclk edge after core_rst_n rises, low %.3f ns: okay %0d, error %0d",
+                   real'(low_ps[length]) / 1000.0, okay, errored);
+        end else begin
+          $display("writes with core_rst_n low %.3f ns, %s: okay %0d, error %0d, error carried out before the reset %0d, after it %0d",
+                   real'(low_ps[length]) / 1000.0, window_kind_name(kind), okay, errored, errored_before, errored_after);
+        end
+      end
+    end
+    $display("FIGURE reset_window_answer_edges %0d", worst);
+  endtask
+
   initial begin
     string test;
-    int core_half_ps;
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
     end
-    if ($value$plusargs("core_half_ps=%d", core_half_ps)) begin
-      core_half = real'(core_half_ps) / 1000.0;
+    if (test == "reset_window") begin
+      watchdog_cycles = 200000;
     end
     hsel = 1'b0;
     htrans = 2'b00;
@@ -1402,6 +1838,7 @@ module host_tb;
       "read_reset": test_read_reset();
       "write_reset": test_write_reset();
       "staging": test_staging();
+      "reset_window": test_reset_window();
       default: fail({"unknown test ", test});
     endcase
 
@@ -1420,7 +1857,9 @@ module host_tb;
 
   // Watchdog
   initial begin
-    #200us;
+    while (hclk_cycle < watchdog_cycles) begin
+      @(posedge hclk);
+    end
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -52,6 +52,16 @@ if [ "$failed" -eq 0 ]; then
   run host_tb +test=write_reset
   run host_tb +test=write_reset +core_half_ps=833
   run host_tb +test=staging
+  run host_tb +test=core_reset +core_half_ps=1111
+  run host_tb +test=core_reset +core_half_ps=500
+  run host_tb +test=core_reset +hclk_half_ps=5000 +core_half_ps=500
+  run host_tb +test=read_reset +core_half_ps=500
+  run host_tb +test=read_reset +hclk_half_ps=5000 +core_half_ps=500
+  run host_tb +test=reset_window
+  run host_tb +test=reset_window +core_half_ps=1111
+  run host_tb +test=reset_window +core_half_ps=833
+  run host_tb +test=reset_window +core_half_ps=500
+  run host_tb +test=reset_window +hclk_half_ps=5000 +core_half_ps=500
   run clock_gate_tb
 fi
 
