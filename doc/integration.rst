@@ -60,7 +60,7 @@ Everything else on M1 to M7 is taken by the block, and M8 and M9 carry only its 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 900 MHz and enters at the pin 1.932 um from the southwest corner on M5, from the SoC clock spine. ``hclk`` runs at 300 MHz, is asynchronous to ``core_clk``, and enters on the south edge at 24.588 um. Both clocks run at 10 ns in scan shift. The insertion delay from each pin to the block's sinks is:
+``core_clk`` runs at 900 MHz (1 GHz in the 2.x grade) and enters at the pin 1.932 um from the southwest corner on M5, from the SoC clock spine. ``hclk`` runs at 300 MHz, is asynchronous to ``core_clk``, and enters on the south edge at 24.588 um. Either clock may run slower, as long as ``core_clk`` stays at least 1.5 times as fast as ``hclk``, which the host bridge needs. Both clocks run at 10 ns in scan shift. The insertion delay from each pin to the block's sinks is:
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The figures are the late arrival of the rising edge at every register and SRAM c
    * - power-up
      - start both clocks, and hold ``core_rst_n`` low for four ``core_clk`` cycles and ``hresetn`` low for four ``hclk`` cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are undefined until ``core_clk`` has made two edges with ``core_rst_n`` low, so the front end and the channel decoder must stay in reset until then. Holding them in reset as long as the cluster meets this.
    * - ``core_rst_n`` alone
-     - the stream handshakes close right after the second ``core_clk`` edge with the pin low and change only on rising ``core_clk`` edges. The host side keeps running, and accesses that need the core get ERROR until at most three ``hclk`` edges after the pin rises.
+     - the stream handshakes close right after the second ``core_clk`` edge with the pin low and change only on rising ``core_clk`` edges. The host side keeps running, and accesses that need the core get ERROR until at most three ``hclk`` edges after the pin rises. No access answered ERROR is carried out after the reset.
    * - ``hresetn`` alone
      - the AHB slave answers OKAY with ``hreadyout`` high and abandons any access in flight. The core keeps running and the streams keep moving.
 

@@ -114,7 +114,7 @@ All registers are 32 bits wide and live in the ``core_clk`` domain. Unused bits 
      - ``ID``
      - RO
      - see text
-     - ``{8'h52, 8'h44, REVISION, LANES[7:0]}``, 0x5244_0308 for 8 lanes in release 1.2; ``REVISION`` is given for each release under Revisions
+     - ``{8'h52, 8'h44, REVISION, LANES[7:0]}``, 0x5244_0308 for 8 lanes from release 1.2 on; ``REVISION`` is given for each release under Revisions
    * - 0x004
      - ``CTRL``
      - WO
@@ -276,6 +276,9 @@ Revisions
    * - 2.0
      - 0x03
      - none: release 1.2's function with ``core_clk`` at up to 1 GHz (the 1 GHz speed grade), so ``ID`` reads as in release 1.2; AHB wait states follow the faster crossing
+   * - 1.3, 2.1
+     - 0x03
+     - a core access answered ERROR at a core reset is never carried out after the reset, and one in flight is answered by the core side (Resets); the register map is release 1.2's, and ``ID`` reads as in release 1.2
 
 Sequencer control
 -----------------
@@ -626,7 +629,7 @@ Each reset acts on its own domain only.
    * - event
      - outcome
    * - ``core_rst_n`` low
-     - two ``core_clk`` edges after the pin falls the core is in reset, and ``s_axis_tready`` and ``m_axis_tvalid`` fall right after that second edge, so they change only on rising ``core_clk`` edges and no stream transfer completes while the core is in reset. A beat that moved on the first or second edge is dropped. In reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR from at most five ``hclk`` edges after the pin falls (the response ends by the seventh) until at most three ``hclk`` edges after it rises.
+     - two ``core_clk`` edges after the pin falls the core is in reset, and ``s_axis_tready`` and ``m_axis_tvalid`` fall right after that second edge, so they change only on rising ``core_clk`` edges and no stream transfer completes while the core is in reset. A beat that moved on the first or second edge is dropped. In reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR, and none is carried out after the reset (below).
    * - ``core_rst_n`` high again
      - the core leaves reset two ``core_clk`` edges after the pin rises, and ``s_axis_tready`` rises right after the third edge, once the input stage has left reset too.
    * - power-up
@@ -634,9 +637,17 @@ Each reset acts on its own domain only.
    * - ``hresetn`` low
      - the AHB slave gives OKAY with ``hreadyout`` high, the staging word is cleared, and any access in flight is abandoned on the ``hclk`` side. The core keeps running. An access whose request was up may still be accepted by the core in the next two or three ``core_clk`` cycles. It is then carried out whole, at its own address and with its own data, and its response is dropped.
    * - ``hresetn`` high
-     - a transfer in the first ``hclk`` cycle after release is accepted and served normally. A core access then waits up to four extra cycles, so that an acknowledge still in flight from before the reset is seen first. The same short wait follows every access that a core reset ended with ERROR.
+     - a transfer in the first ``hclk`` cycle after release is accepted and served normally. A core access then waits up to four extra cycles, so that an acknowledge still in flight from before the reset is seen first.
 
-A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it. After a core reset the core side accepts a host request only once it has seen the request line low, so a request from before the reset is never carried out after it. The request's address and data and the response's data are held in registers that neither reset clears. They are loaded only for a new request or a new response, so a reset of the other domain never tears an access in flight. A read whose acknowledge reached the ``hclk`` side no later than the core reset did is answered with OKAY and its own data. A write that was answered with ERROR because ``core_rst_n`` fell while it was in flight may or may not have been carried out. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
+A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it.
+
+The ``hclk`` side sees a core reset from the second or third ``hclk`` edge after the pin falls until the second or third after it rises. A core access whose address phase, or whose wait for the access before it, falls in that time is answered ERROR at once and never sent to the core. Every other core access is sent to the core side, and the core side alone decides its outcome:
+
+* An access that the core takes while out of reset is carried out once and answered with its own response.
+* While the core is in reset, the core side answers ERROR to an access that reaches it, and to one that the core had taken but not yet answered when it entered reset. Such an access is never carried out after the reset. One that the core had taken may have been carried out before the reset.
+* A read that the core answered before its reset is answered OKAY with its own data.
+
+So a write answered ERROR because of a core reset may or may not have been carried out, and if it was, then before the reset. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect. An access in flight when the pin falls and answered ERROR gets the response at most twelve ``hclk`` edges after the fall, and from the fourth ``hclk`` edge after the pin rises every access is served. The request's address and data and the response's data are held in registers that neither reset clears. They are loaded only for a new request or a new response, so a reset of the other domain never tears an access in flight.
 
 Throughput
 ----------
