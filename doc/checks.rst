@@ -273,6 +273,17 @@ Release 2.0 adds checks of its own, each seen to fail:
    * - equivalence of the 2.0 and 1.2 synthesized netlists (``g1000-equiv``)
      - Not planted for release 2.0. The same netlist comparison, as the release 1.2 ECO's equivalence stage, found the difference of the release 1.2 point search's first edit (above).
 
+Releases 1.3 and 2.1 add one, seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check (target)
+     - what it reported on a bad input
+   * - the host unit bench's judgment of accesses around a core reset (``unit``, ``unit-sim``, ``unit-host-bad``)
+     - Release 1.2's bridge (``rtl/``), on which ``unit-host-bad`` runs the ``reset_window`` run in the project's simulator: lines such as ``register write at 00864, core_rst_n low 4.492 ns ...: answered ERROR and carried out 8.928 ns after core_rst_n fell, with the core's last edge before the reset at 1.242 ns`` and ``BENCH FAIL 418 errors``. Planted faults in copies of the 1.3 bridge (acknowledge cleared in reset, OKAY in place of ERROR in reset, a slower acknowledge synchronizer, ``core_down`` held longer, a slower reset synchronizer) each made a run fail (``tests/unit/host/NOTES.txt``).
+
 The scan shift check's tracer knew ``BUF``, ``HB`` and ``INV`` cells. On the 2.0 layout, repair had put a ``CKINVDCx20`` clock inverter on a scan hop, and the check stopped with ``chain 14 passes through CKINVDCx20_ASAP7_75t_L rebuffer11216`` (``runs/signoff_12.rst``). It now follows ``CKINVDC`` cells as inverters, and the simulation then shifted every chain correctly.
 
 The point search also simulates its edited netlist again and fails unless every register input then matches the patched netlist. That self-check has not been seen to fail, since it uses the same patterns as the search; the equivalence stage is the check that counts.
