@@ -138,7 +138,7 @@ Releases 1.3 and 2.1
 
 Releases 1.3 and 2.1 change the host bridge (``doc/release_1.3.rst``) and are laid out afresh from their RTL with release 1.0's pins. ``make handoff`` writes the 1.3 views into ``build/handoff/`` from ``g900_01`` and the 2.1 views into ``build/handoff_2.1/`` from ``g1000_05``, with the 2.1 RTL in ``rtl/``. The abstract and the pin order are again byte for byte those of release 1.0, so the SoC's floorplan and routing need no change. The GDS, the netlist, both SPEF files, the four timing models and the two SDC files of each release are new, because the cells and wires changed, and the SoC must take them together and time the block again. ``check-handoff-same-abstract`` now writes release 1.0's abstract and pin order again from release 1.0's floorplan, whose abstract is byte for byte that of the routed ``route_15`` (LEF MD5 ``5b73f942ae0842d5d36c4ee5c0542293``), so the comparison no longer needs the release 1.0 layout.
 
-.. list-table:: Views of releases 1.3 and 2.1 (``make handoff CPUS=0-7 THREADS=8`` in the working tree, on the layouts of ``signoff_13``)
+.. list-table:: Views of releases 1.3 and 2.1 (``make handoff CPUS=0-7 THREADS=8`` in the working tree, on the layouts of ``signoff_13``; the release run of commit 648cf10 wrote the same files, ``runs/release_1.3_2.1.rst``)
    :header-rows: 1
    :widths: 28 36 36
 

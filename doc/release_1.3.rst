@@ -5,7 +5,7 @@ Release 1.3 is the 900 MHz grade with the host bridge mended around a core reset
 
 The layout is laid out afresh from the 1.3 RTL, in release 1.0's outline and with release 1.0's pins, instead of as a fourth ECO on the routed release 1.2 layout. The ECO stages of releases 1.1 and 1.2 are no longer part of the build.
 
-**Release 1.3 is signed off.** Its layout is run ``g900_01`` (``runs/g900_01.rst``), and its first whole sign-off, ``signoff_13``, ended ``SIGNOFF PASS rawang_dsp_g900: 28 passed`` with every own check passing (``runs/signoff_13.rst``).
+**Release 1.3 is signed off.** Its layout is run ``g900_01`` (``runs/g900_01.rst``), and its first whole sign-off, ``signoff_13``, ended ``SIGNOFF PASS rawang_dsp_g900: 28 passed`` with every own check passing (``runs/signoff_13.rst``). The release run of commit 648cf10 rebuilt the layout from a clean checkout as the same files and ended ``SIGNOFF PASS rawang_dsp_g900: 29 passed``, its figures equal to the recorded ones, with every own and hand-off check passing (``runs/release_1.3_2.1.rst``).
 
 The bridge
 ----------
@@ -78,7 +78,7 @@ Sign-off
      - 45,222
      - 45,120
 
-Figures are from ``signoff_13``. The GDS of ``g900_01`` has MD5 ``0e54abb86e836aaf65ec62e32ef8e76d``. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
+Figures are from ``signoff_13``, and the release run gave the same. The GDS of ``g900_01`` has MD5 ``0e54abb86e836aaf65ec62e32ef8e76d``. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
 
 Views
 -----

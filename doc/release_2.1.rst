@@ -3,7 +3,7 @@ Rawang-DSP release 2.1
 
 Release 2.1 is the 1 GHz grade with release 1.3's function: release 2.0 with the host bridge mended around a core reset, so that nothing answered ERROR at a core reset is carried out after it (``doc/release_1.3.rst``, the interface specification, Resets). Every target, the outline, the pins, the pin order and the LEF abstract are release 2.0's.
 
-**Release 2.1 is signed off.** Its layout is run ``g1000_05`` (``runs/g1000_05.rst``), and its first whole sign-off, ``signoff_13``, ended ``SIGNOFF PASS rawang_dsp_g1000: 28 passed`` with every own check passing (``runs/signoff_13.rst``).
+**Release 2.1 is signed off.** Its layout is run ``g1000_05`` (``runs/g1000_05.rst``), and its first whole sign-off, ``signoff_13``, ended ``SIGNOFF PASS rawang_dsp_g1000: 28 passed`` with every own check passing (``runs/signoff_13.rst``). The release run of commit 648cf10 rebuilt the layout from a clean checkout as the same files and ended ``SIGNOFF PASS rawang_dsp_g1000: 29 passed``, its figures equal to the recorded ones, with every own and hand-off check passing (``runs/release_1.3_2.1.rst``).
 
 What changed
 ------------
@@ -69,7 +69,7 @@ Sign-off
      - 49,500
      - 48,879
 
-Figures are from ``signoff_13``. The GDS of ``g1000_05`` has MD5 ``6f61c7a1668bef3373e388e3a1013797``. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
+Figures are from ``signoff_13``, and the release run gave the same. The GDS of ``g1000_05`` has MD5 ``6f61c7a1668bef3373e388e3a1013797``. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
 
 Views
 -----

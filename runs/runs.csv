@@ -62,3 +62,4 @@ release_2.0,signoff,20.7,0.0,6.7,0,0,7780.8,48879,"make signoff and make handoff
 g900_01,gds,12.0,0.0,8.4,0,0,7437.5,45222,"release 1.3 layout from its RTL with release 1.0's pins, beside g1000_05: flow setup +12.0 ps on extracted wires (perf_count carry), skew 75.5 ps with SRAM pins, latest sink 337.2 ps, 0 router markers (runs/g900_01.rst)"
 g1000_05,gds,-40.2,,8.9,0,0,7793.3,49500,"release 2.1 layout: flow WNS from scan_en into hclk registers, no sign-off mode; worst func class product sum -2.3 ps in the flow's timing, +12.9 ps in sign-off; latest sink 345.6 ps (runs/g1000_05.rst)"
 signoff_13,signoff,12.9,0.0,8.6,,0,,,"first whole sign-offs of releases 1.3 and 2.1 with --record: SIGNOFF PASS rawang_dsp_g900 (setup +20.7 ps) and rawang_dsp_g1000 (setup +12.9 ps), 28 passed each; own checks pass; 40 min with both layouts (runs/signoff_13.rst)"
+release_1.3_2.1,signoff,12.9,0.0,8.6,0,0,,,"make signoff and make handoff from a clean checkout of 648cf10: both layouts rebuilt as the recorded files; SIGNOFF PASS rawang_dsp_g900 and rawang_dsp_g1000, 29 passed each with record; every own and hand-off check passes; 44 min and 22 min beside it (runs/release_1.3_2.1.rst)"

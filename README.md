@@ -6,13 +6,13 @@ Rawang-DSP is the wide-register SIMD DSP cluster of a software-defined-radio bas
 
 The picture, made by `make g1000-picture` from the layout of run `g1000_05`, shows the 1 GHz grade's 18 SRAMs by word slice (S) and bank (B), with the control store in the northwest column, the standard cells as a density shading, and the `core_clk` tree above the leaf buffers. The release 1.3 layout of run `g900_01` is `doc/images/g900.png` (`make g900-picture`). The pictures of the earlier layouts (`doc/images/floorplan.png` for release 1.0, `eco_1.1.png` and `eco_1.2.png` for the ECOs) stay as they were made.
 
-**Status: release 1.3 (900 MHz) and release 2.1 (1 GHz) are signed off (`SIGNOFF PASS rawang_dsp_g900` and `SIGNOFF PASS rawang_dsp_g1000`).** Both mend the host bridge around a core reset. In releases 1.0 to 2.0 a host write answered ERROR at a short core reset could still be carried out after the reset. Now the core side of the bridge decides the outcome of every access that reaches it, so an access is either carried out and answered with its own response, or answered ERROR with no effect after the reset (`doc/interface.rst`, Resets; `doc/release_1.3.rst`). The change is `g900/rtl.patch` in `host_bridge` alone; release 1.3 is release 1.2's sources with it, and release 2.1 is release 1.3's sources with the 1 GHz grade's `g1000/rtl.patch`. Ports, registers and `ID` are unchanged. Both layouts are new runs from their RTL in release 1.0's outline and with its pins, `g900_01` and `g1000_05` (`runs/g900_01.rst`, `runs/g1000_05.rst`), and their LEF abstract and pin order are byte for byte release 1.0's. Their first whole sign-offs, `signoff_13`, ended `SIGNOFF PASS` with 28 checks passed each and every own check passing (`runs/signoff_13.rst`). The host unit bench places writes anywhere in the first `hclk` period after the reset pin falls, over the stated clock range, and fails on release 1.2's bridge (`make unit-host-bad`).
+**Status: release 1.3 (900 MHz) and release 2.1 (1 GHz) are signed off (`SIGNOFF PASS rawang_dsp_g900` and `SIGNOFF PASS rawang_dsp_g1000`).** Both mend the host bridge around a core reset. In releases 1.0 to 2.0 a host write answered ERROR at a short core reset could still be carried out after the reset. Now the core side of the bridge decides the outcome of every access that reaches it, so an access is either carried out and answered with its own response, or answered ERROR with no effect after the reset (`doc/interface.rst`, Resets; `doc/release_1.3.rst`). The change is `g900/rtl.patch` in `host_bridge` alone; release 1.3 is release 1.2's sources with it, and release 2.1 is release 1.3's sources with the 1 GHz grade's `g1000/rtl.patch`. Ports, registers and `ID` are unchanged. Both layouts are new runs from their RTL in release 1.0's outline and with its pins, `g900_01` and `g1000_05` (`runs/g900_01.rst`, `runs/g1000_05.rst`), and their LEF abstract and pin order are byte for byte release 1.0's. Their first whole sign-offs, `signoff_13`, ended `SIGNOFF PASS` with 28 checks passed each and every own check passing (`runs/signoff_13.rst`). The release run of commit 648cf10 (`runs/release_1.3_2.1.rst`) rebuilt both layouts from a clean checkout as the same files and ended `SIGNOFF PASS rawang_dsp_g900: 29 passed` and `SIGNOFF PASS rawang_dsp_g1000: 29 passed`, with every figure as recorded, every own check passing, and `make handoff` writing both releases' views with every hand-off check passing. The host unit bench places writes anywhere in the first `hclk` period after the reset pin falls, over the stated clock range, and fails on release 1.2's bridge (`make unit-host-bad`).
 
 The earlier releases keep their records. Release 1.0 (`route_15`), release 1.2 (`eco_08`, an ECO on release 1.1's layout) and release 2.0 (`g1000_04`) were signed off; release 1.1 (`eco_03`) was not, since its ECO rerouted 3,101 nets against its own bound of 1,100, and its row in `signoff/pending` stays. Their layouts and the ECO stages of releases 1.1 and 1.2 (`eco/`, `eco12/`) are no longer built by `make signoff` or run in CI. They run at commit b483695, whose release run rebuilt all four layouts as their recorded files (`runs/release_2.0.rst`). The 1.1 and 1.2 patches of the RTL, model, bench and cases stay in use, since releases 1.3 and 2.1 are built on them.
 
 ## Targets of release 2.1
 
-Figures are from release 2.1's sign-off in `signoff_13` (`runs/signoff_13.rst`) on layout `g1000_05`, and the project's own checks ran there on the same layout. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
+Figures are from release 2.1's sign-off in `signoff_13` (`runs/signoff_13.rst`) on layout `g1000_05`, which the release run of commit 648cf10 repeated figure for figure (`runs/release_1.3_2.1.rst`), and the project's own checks ran there on the same layout. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
 
 | target | specification | measured (release 2.1) | source |
 | --- | --- | --- | --- |
@@ -39,7 +39,7 @@ Figures are from release 2.1's sign-off in `signoff_13` (`runs/signoff_13.rst`) 
 
 ## Targets of release 1.3
 
-Figures are from release 1.3's sign-off in `signoff_13` on layout `g900_01`, and the project's own checks ran there on the same layout. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
+Figures are from release 1.3's sign-off in `signoff_13` on layout `g900_01`, repeated by the release run of commit 648cf10, and the project's own checks ran there on the same layout. Figures through the SRAMs rest on their typical-only timing view and are estimates, as are power and IR drop.
 
 | target | specification | measured (release 1.3) | source |
 | --- | --- | --- | --- |
