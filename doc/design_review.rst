@@ -45,8 +45,8 @@ The plan was reviewed from the requirements and the plan alone, before design wo
    * - R7
      - serious
      - A four-cycle core reset during a host write lets the core perform the stale write after reset and complete the next read with old data.
-     - The core side alone decides each request's outcome. While the core is in reset it answers every request that reaches it, and every request that the core had taken but not answered, with ERROR, and takes none. The acknowledge stays up until the request falls, so only a request raised after that answer is taken. The ``hclk`` side raises a new request only after the acknowledge is low, and the interface specification (Resets) states which accesses answered ERROR may have taken effect, and that none takes effect after the reset.
-     - bench run ``reset_pulse``; host unit runs ``reset_window`` (a register write, a ``CTRL`` START and a quarter-3 write with the address phase anywhere in the first ``hclk`` period after the fall, the reset at its minimum and longer) and ``core_reset``, at both ends of the clock range
+     - The ``hclk`` side ends a request that has no acknowledge with ERROR at the edge after it sees the core reset, and raises no request while it sees it, so the response ends by the seventh ``hclk`` edge after the fall. After a core reset the core side takes no request until it has seen the ``hclk`` side's view of the reset, synchronized into ``core_clk``, and after that the request line low, so a request that was ended with ERROR is never taken after the reset. The interface specification (Resets) states which accesses answered ERROR may have taken effect before the reset.
+     - bench run ``reset_pulse``; host unit runs ``reset_window`` (a register write, a ``CTRL`` START and a quarter-3 write with the address phase anywhere in the first ``hclk`` period after the fall, the reset at its minimum and longer), ``core_reset`` and ``read_reset``, at both ends of the clock range, which judge every access around the reset and the end of each ERROR response against the seventh edge
    * - R8
      - moderate
      - A unit whose clock gate is closed in reset keeps its power-up state, because every reset is synchronous.

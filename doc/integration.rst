@@ -103,9 +103,9 @@ The figures are the late arrival of the rising edge at every register and SRAM c
    * - event
      - what the SoC must do and what it sees
    * - power-up
-     - start both clocks, and hold ``core_rst_n`` low for four ``core_clk`` cycles and ``hresetn`` low for four ``hclk`` cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are undefined until ``core_clk`` has made two edges with ``core_rst_n`` low, so the front end and the channel decoder must stay in reset until then. Holding them in reset as long as the cluster meets this.
+     - start both clocks, and hold ``core_rst_n`` low for four ``core_clk`` cycles and for longer than one ``hclk`` period, and ``hresetn`` low for four ``hclk`` cycles. The core takes no host access until the ``hclk`` side has seen the core reset. ``s_axis_tready`` and ``m_axis_tvalid`` are undefined until ``core_clk`` has made two edges with ``core_rst_n`` low, so the front end and the channel decoder must stay in reset until then. Holding them in reset as long as the cluster meets this.
    * - ``core_rst_n`` alone
-     - the stream handshakes close right after the second ``core_clk`` edge with the pin low and change only on rising ``core_clk`` edges. The host side keeps running, and accesses that need the core get ERROR until at most three ``hclk`` edges after the pin rises. No access answered ERROR is carried out after the reset.
+     - the stream handshakes close right after the second ``core_clk`` edge with the pin low and change only on rising ``core_clk`` edges. The pin must stay low for longer than one ``hclk`` period as well, with ``hclk`` running, because the core takes no host access after a core reset until the ``hclk`` side has seen that reset. The host side keeps running. An access that needs the core and is in flight when the pin falls gets its ERROR response ended by the seventh ``hclk`` edge after the fall, unless the core had already answered it, and accesses that need the core get ERROR until at most three ``hclk`` edges after the pin rises. No access answered ERROR is carried out after the reset.
    * - ``hresetn`` alone
      - the AHB slave answers OKAY with ``hreadyout`` high and abandons any access in flight. The core keeps running and the streams keep moving.
 

@@ -279,6 +279,9 @@ Revisions
    * - 1.3, 2.1
      - 0x03
      - a core access answered ERROR at a core reset is never carried out after the reset, and one in flight is answered by the core side (Resets); the register map is release 1.2's, and ``ID`` reads as in release 1.2
+   * - 1.4, 2.2
+     - 0x03
+     - a core access answered ERROR at a core reset is never carried out after the reset, and its response ends by the seventh ``hclk`` edge after the pin falls (Resets); the register map is release 1.2's, and ``ID`` reads as in release 1.2
 
 Sequencer control
 -----------------
@@ -629,7 +632,7 @@ Each reset acts on its own domain only.
    * - event
      - outcome
    * - ``core_rst_n`` low
-     - two ``core_clk`` edges after the pin falls the core is in reset, and ``s_axis_tready`` and ``m_axis_tvalid`` fall right after that second edge, so they change only on rising ``core_clk`` edges and no stream transfer completes while the core is in reset. A beat that moved on the first or second edge is dropped. In reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR, and none is carried out after the reset (below).
+     - two ``core_clk`` edges after the pin falls the core is in reset, and ``s_axis_tready`` and ``m_axis_tvalid`` fall right after that second edge, so they change only on rising ``core_clk`` edges and no stream transfer completes while the core is in reset. A beat that moved on the first or second edge is dropped. In reset: sequencer halted with ``PC`` 0, loops disarmed, registers to their reset values, rings empty, beats inside the cluster dropped. The scratchpad and control store keep their contents. The VWRs, operand registers and accumulators keep undefined values. Host accesses that need the core get ERROR from at most five ``hclk`` edges after the pin falls (the response ends by the seventh) until at most three ``hclk`` edges after it rises, and none answered ERROR is carried out after the reset (below).
    * - ``core_rst_n`` high again
      - the core leaves reset two ``core_clk`` edges after the pin rises, and ``s_axis_tready`` rises right after the third edge, once the input stage has left reset too.
    * - power-up
@@ -637,17 +640,19 @@ Each reset acts on its own domain only.
    * - ``hresetn`` low
      - the AHB slave gives OKAY with ``hreadyout`` high, the staging word is cleared, and any access in flight is abandoned on the ``hclk`` side. The core keeps running. An access whose request was up may still be accepted by the core in the next two or three ``core_clk`` cycles. It is then carried out whole, at its own address and with its own data, and its response is dropped.
    * - ``hresetn`` high
-     - a transfer in the first ``hclk`` cycle after release is accepted and served normally. A core access then waits up to four extra cycles, so that an acknowledge still in flight from before the reset is seen first.
+     - a transfer in the first ``hclk`` cycle after release is accepted and served normally. A core access then waits up to four extra cycles, so that an acknowledge still in flight from before the reset is seen first. The same short wait follows every core access that a core reset ended with ERROR.
 
-A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, which the ``hclk`` side needs to see it.
+A reset must be held for four cycles of its own clock with that clock running. For ``core_rst_n`` this is also longer than one ``hclk`` period, with ``hclk`` running, power-up included, because the ``hclk`` side must see every core reset. After a core reset the core side takes no host request until it has seen that reset on the ``hclk`` side, so after a core reset that ``hclk`` did not see, every core access waits with ``hreadyout`` low until the next core reset that it does see.
 
-The ``hclk`` side sees a core reset from the second or third ``hclk`` edge after the pin falls until the second or third after it rises. A core access whose address phase, or whose wait for the access before it, falls in that time is answered ERROR at once and never sent to the core. Every other core access is sent to the core side, and the core side alone decides its outcome:
+The ``hclk`` side sees a core reset from the second or third ``hclk`` edge after the pin falls until the second or third after it rises. A core access whose address phase, or whose wait for the access before it, falls in that time is answered ERROR at once and never sent to the core. A core access already sent to the core side is answered with its own response if its acknowledge reached the ``hclk`` side no later than the core reset did. Otherwise the bridge ends it at the next ``hclk`` edge, and the slave answers ERROR. After the reset the core side takes a request only once it has seen the reset on the ``hclk`` side and, after that, the request line low. The ``hclk`` side raises no request while it sees the reset and ends the one that is up, so an access ended with ERROR is never carried out after the reset. Around a core reset:
 
-* An access that the core takes while out of reset is carried out once and answered with its own response.
-* While the core is in reset, the core side answers ERROR to an access that reaches it, and to one that the core had taken but not yet answered when it entered reset. Such an access is never carried out after the reset. One that the core had taken may have been carried out before the reset.
-* A read that the core answered before its reset is answered OKAY with its own data.
+* An access whose address phase is no later than the fifth ``hclk`` edge after the pin falls and that is answered ERROR because of the reset has its response ended by the seventh ``hclk`` edge after the fall. This includes every access in flight when the pin falls.
+* An access whose acknowledge the core side raised at least one ``hclk`` period before the pin fell is answered with its own response, a read with OKAY and its own data. One whose acknowledge was raised later, but before the core entered reset, is answered with its own response or ERROR, and one that the core had not answered when it entered reset is answered ERROR.
+* A write answered ERROR because of a core reset may or may not have been carried out, and if it was, then no later than the core's last ``core_clk`` edge before the reset. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect.
+* An access that the core takes after the reset is carried out once and answered with its own response, as at any other time. No access is carried out twice.
+* From the fourth ``hclk`` edge after the pin rises every access is served, after the short wait of the ``hresetn`` high row where the reset ended an access with ERROR.
 
-So a write answered ERROR because of a core reset may or may not have been carried out, and if it was, then before the reset. This matters only for control-store and scratchpad writes, since registers are reset anyway. Every other ERROR leaves no effect. An access in flight when the pin falls and answered ERROR gets the response at most twelve ``hclk`` edges after the fall, and from the fourth ``hclk`` edge after the pin rises every access is served. The request's address and data and the response's data are held in registers that neither reset clears. They are loaded only for a new request or a new response, so a reset of the other domain never tears an access in flight.
+The request's address and data and the response's data are held in registers that neither reset clears. They are loaded only for a new request or a new response, so a reset of the other domain never tears an access in flight.
 
 Throughput
 ----------
