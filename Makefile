@@ -52,7 +52,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/rules.tcl flow/geometry.tcl
         check-floorplan check-floorplan-bad check-floorplan-bad-outline timing-record ci-flow ci equivalence early clean-flow \
         model-test signoff-function unit
 
-# The layouts of the current releases, 1.3 at 900 MHz and 2.1 at 1 GHz
+# The layouts of the current releases, 1.4 at 900 MHz and 2.2 at 1 GHz
 all: g900-flow-gds g1000-flow-gds
 
 # Synthesis
@@ -159,7 +159,7 @@ SIGNOFF_JOBS ?= 4
 # --record on the first whole run of a layout writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Releases 1.3 and 2.1, each to its own sign-off and checks, beside each other
+# Releases 1.4 and 2.2, each to its own sign-off and checks, beside each other
 signoff:
 	scripts/signoff_releases.sh
 
@@ -241,7 +241,7 @@ model-test:
 	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def -x checks build/cases tests/cases
 
 # Unit benches of the sequencer, datapath, row slices and host interface. The host interface
-# bench runs on the current releases' bridge, from release 1.3's sources.
+# bench runs on the current releases' bridge, from release 1.4's sources.
 unit: g900-src
 	$(PIN) bash tests/unit/core/run.sh
 	$(PIN) bash tests/unit/dp/run.sh
@@ -269,7 +269,7 @@ UNIT_HOST_RUNS = basic:+test=basic host_reset:+test=host_reset core_reset:+test=
     reset_window:+test=reset_window reset_window_450:+test=reset_window@+core_half_ps=1111 \
     reset_window_600:+test=reset_window@+core_half_ps=833 reset_window_1000:+test=reset_window@+core_half_ps=500 \
     reset_window_1000_hclk_100:+test=reset_window@+hclk_half_ps=5000@+core_half_ps=500
-.PHONY: unit-sim unit-host-bad
+.PHONY: unit-sim unit-host-bad unit-host-bound-bad
 unit-sim: g900-src
 	$(UNIT_SIM) build/unit_sim core_sequencer_tb sequencer_tb '^[0-9]+ passed, 0 failed$$' tests/unit/core/sequencer_tb.sv $(UNIT_CORE)
 	$(UNIT_SIM) build/unit_sim core_csr_tb csr_tb '^[0-9]+ passed, 0 failed$$' tests/unit/core/csr_tb.sv $(UNIT_CORE)
@@ -290,14 +290,28 @@ unit-host-bad:
 	@grep -q ': answered ERROR and carried out ' $(CHECKS_DIR)/host_bad/reset_window.log || \
 	    { echo "$@: failed, but not on a write carried out after the reset"; exit 1; }
 
+# The reset window and core reset runs on release 1.3's bridge (tests/cases/bridge), which waits
+# for the core side at a core reset and ends some ERROR responses after the seventh hclk edge,
+# must fail on that bound
+HOST_BRIDGE_13 = $(CHECKS_DIR)/bridge_1.3
+HOST_BOUND_FAILURE = ended ERROR at edge [0-9]+, bound edge 7
+unit-host-bound-bad:
+	@mkdir -p $(HOST_BRIDGE_13)
+	rm -rf $(HOST_BRIDGE_13)/rtl && cp -r rtl $(HOST_BRIDGE_13)/ && \
+	    patch -s -p1 -d $(HOST_BRIDGE_13) --no-backup-if-mismatch < tests/cases/bridge/release_1.3.patch
+	@$(foreach run,reset_window core_reset,$(call EXPECT_FAIL,UNIT_SIM_OPTIONS=+test=$(run) $(UNIT_SIM) $(HOST_BRIDGE_13)/sim $(run) host_tb '^BENCH PASS$$' \
+	    $(UNIT_HOST_BRIDGE:%=$(HOST_BRIDGE_13)/rtl/%) tests/unit/host/host_tb.sv,^unit_sim: $(run) reported a failure); \
+	    grep -qE '$(HOST_BOUND_FAILURE)' $(HOST_BRIDGE_13)/sim/$(run).log || \
+	    { echo "$@: $(run) failed, but not on the seventh-edge bound"; exit 1; };) true
+
 # Testbench on the RTL, as the sign-off command runs it
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The current releases: 1.3's sources through the flow, 2.1's function, unit benches and
-# equivalence with 1.3
+# The current releases: 1.4's sources through the flow, 2.2's function, unit benches and
+# equivalence with 1.4
 ci:
-	scripts/ci_steps.sh model-test unit unit-sim unit-host-bad g900-function g1000-function g1000-unit g1000-unit-sim \
+	scripts/ci_steps.sh model-test unit unit-sim unit-host-bad unit-host-bound-bad g900-function g1000-function g1000-unit g1000-unit-sim \
 	    g1000-unit-sim-bad g1000-equiv g900-flow-ci-flow g900-check-pins g1000-check-pins g1000-check-pins-bad \
 	    g900-flow-equivalence g900-flow-early g900-flow-check-scan g900-flow-check-reset g900-flow-check-rules \
 	    g900-flow-checks-bad

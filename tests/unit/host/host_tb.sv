@@ -25,6 +25,10 @@ module host_tb;
 
   localparam int QUEUE_SIZE = 16384;
 
+  // Response bound at a core reset, in hclk edges after core_rst_n falls
+  localparam int RESET_ERROR_LAST_ADDRESS = 5;
+  localparam int RESET_ERROR_END = 7;
+
   logic         hclk = 1'b0;
   logic         hresetn = 1'b0;
   logic         core_clk = 1'b0;
@@ -301,9 +305,8 @@ module host_tb;
   int          queue_result [QUEUE_SIZE];
   logic [31:0] queue_rdata [QUEUE_SIZE];
   int          queue_waits [QUEUE_SIZE];
-  int          queue_first_error [QUEUE_SIZE];
   int          queue_address_cycle [QUEUE_SIZE];
-  int          queue_answer_cycle [QUEUE_SIZE];
+  int          queue_end_edge [QUEUE_SIZE];
   int          queue_count = 0;
   int          next_index = 0;
   int          data_index = -1;
@@ -311,6 +314,8 @@ module host_tb;
   longint      hclk_cycle = 0;
   longint      watchdog_cycles = 60000;
   int          reset_fall_cycle = -1;
+  int          reset_errors = 0;
+  int          reset_error_worst = 0;
   int          errors = 0;
 
   // A one-cycle hresetn can be high again by the falling edge, so the
@@ -350,9 +355,6 @@ module host_tb;
       end
       if (hresp && !hreadyout) begin
         data_error_cycles = data_error_cycles + 1;
-        if (data_error_cycles == 1) begin
-          queue_first_error[data_index] = int'(hclk_cycle);
-        end
         if (data_error_cycles > 1) begin
           fail("ERROR first cycle longer than one cycle");
         end
@@ -364,12 +366,20 @@ module host_tb;
         fail("ERROR first cycle not followed by the last one");
       end
 
-      // An access in flight when core_rst_n falls is answered by the 12th
-      // hclk edge after the fall
-      if (data_index >= 0 && (hresp || hreadyout) && queue_answer_cycle[data_index] < 0) begin
-        queue_answer_cycle[data_index] = int'(hclk_cycle);
-        if (reset_fall_cycle >= 0 && queue_address_cycle[data_index] <= reset_fall_cycle && int'(hclk_cycle) - reset_fall_cycle > 12) begin
-          fail($sformatf("access at %h answered %0d hclk edges after core_rst_n fell", queue_addr[data_index], int'(hclk_cycle) - reset_fall_cycle));
+      // ERROR at a core reset ends by the seventh hclk edge after the fall.
+      // Edges count from the first one after the fall (edge 1), and the access
+      // ends at the edge that samples the last ERROR cycle.
+      if (data_index >= 0 && hresp && hreadyout && reset_fall_cycle >= 0 && int'(hclk_cycle) + 1 > reset_fall_cycle
+          && queue_address_cycle[data_index] - reset_fall_cycle <= RESET_ERROR_LAST_ADDRESS) begin
+        queue_end_edge[data_index] = int'(hclk_cycle) + 1 - reset_fall_cycle;
+        reset_errors = reset_errors + 1;
+        if (queue_end_edge[data_index] > reset_error_worst) begin
+          reset_error_worst = queue_end_edge[data_index];
+        end
+        if (queue_end_edge[data_index] > RESET_ERROR_END) begin
+          fail($sformatf("%s of %h (transfer %0d), address phase at hclk edge %0d after core_rst_n fell, ended ERROR at edge %0d, bound edge %0d",
+                         access_name(queue_write[data_index]), queue_addr[data_index], data_index,
+                         queue_address_cycle[data_index] - reset_fall_cycle, queue_end_edge[data_index], RESET_ERROR_END));
         end
       end
 
@@ -410,6 +420,13 @@ module host_tb;
     end
   end
 
+  function automatic string access_name(input logic write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
   task automatic fail(input string message);
     errors = errors + 1;
     $display("BENCH FAIL %0t: %s", $time, message);
@@ -431,9 +448,8 @@ module host_tb;
     queue_result[index] = RESULT_PENDING;
     queue_rdata[index] = 32'd0;
     queue_waits[index] = 0;
-    queue_first_error[index] = -1;
     queue_address_cycle[index] = -1;
-    queue_answer_cycle[index] = -1;
+    queue_end_edge[index] = -1;
     queue_count = queue_count + 1;
     return index;
   endfunction
@@ -686,6 +702,13 @@ module host_tb;
     end
   endtask
 
+  // The pins that the core reset tests move at a core_clk falling edge can
+  // still meet an hclk edge (1 GHz against 100 MHz), so they go through here.
+  task automatic set_core_reset_pin(input logic level);
+    wait_until_ps(clear_of_edges(now_ps()));
+    core_rst_n = level;
+  endtask
+
   function automatic bit near_edge(input longint at, input longint edge_ps, input longint period_ps);
     longint phase;
     phase = (at - edge_ps) % period_ps;
@@ -705,18 +728,23 @@ module host_tb;
   endfunction
 
   // Judges an access around a core reset from the core model's logs since
-  // write_start and response_start. The core answers it once at most. It is
-  // answered OKAY exactly when the core answered it before entering reset or
-  // after leaving it, and a read then carries data. A write takes effect once
-  // at most, and exactly once if answered OKAY. A write answered ERROR may
-  // have taken effect only up to core_reset_edge.
+  // write_start and response_start. The core answers it once at most, and a
+  // write takes effect once at most, and exactly once if answered OKAY. An
+  // access that the core answered at least one hclk period before the pin fell,
+  // or after the reset, gets its own response. One answered later but before
+  // core_reset_edge gets its own response or ERROR, and one not answered by
+  // then gets ERROR. A write answered ERROR may have taken effect only up to
+  // core_reset_edge.
   task automatic judge_access(input int index, input logic [16:0] core_address, input logic [127:0] data,
                               input int write_start, input int response_start, input string what,
                               output int effects, output bit late);
     int answers;
     realtime answered_at;
     realtime effect_at;
-    bit answered_out_of_reset;
+    longint lead_ps;
+    bit answered_early;
+    bit answered_before;
+    bit answered_after;
 
     answers = 0;
     answered_at = 0.0;
@@ -746,12 +774,21 @@ module host_tb;
       fail({what, ": not answered"});
       return;
     end
-    answered_out_of_reset = answers == 1 && (answered_at < core_reset_edge || answered_at > core_release_edge);
-    if (answered_out_of_reset && queue_result[index] != RESULT_OKAY) begin
-      fail($sformatf("%s: the core answered %.3f ns after core_rst_n fell, with its last edge before the reset at %.3f ns, but the access ended %s",
-                     what, answered_at - reset_fall_time, core_reset_edge - reset_fall_time, result_name(queue_result[index])));
-    end else if (!answered_out_of_reset && queue_result[index] != RESULT_ERROR) begin
-      fail($sformatf("%s: the core gave no answer out of reset, but the access ended %s", what, result_name(queue_result[index])));
+
+    // Compared in whole ps, to keep rounding out of the one-period limit
+    lead_ps = longint'((reset_fall_time - answered_at) * 1000.0);
+    answered_early = answers == 1 && lead_ps >= 2 * hclk_half_ps;
+    answered_before = answers == 1 && answered_at < core_reset_edge;
+    answered_after = answers == 1 && answered_at > core_release_edge;
+    if (answered_early && queue_result[index] != RESULT_OKAY) begin
+      fail($sformatf("%s: the core answered %.3f ns before core_rst_n fell, at least one hclk period, but the access ended %s",
+                     what, real'(lead_ps) / 1000.0, result_name(queue_result[index])));
+    end else if (answered_after && queue_result[index] != RESULT_OKAY) begin
+      fail($sformatf("%s: the core took it after the reset and answered %.3f ns after core_rst_n fell, but the access ended %s",
+                     what, answered_at - reset_fall_time, result_name(queue_result[index])));
+    end else if (!answered_before && !answered_after && queue_result[index] != RESULT_ERROR) begin
+      fail($sformatf("%s: the core had not answered when it entered reset, %.3f ns after core_rst_n fell, but the access ended %s",
+                     what, core_reset_edge - reset_fall_time, result_name(queue_result[index])));
     end else if (!queue_write[index] && queue_result[index] == RESULT_OKAY) begin
       expect_read(index, data[31:0], what);
     end
@@ -960,8 +997,6 @@ module host_tb;
     int index [8];
     int accesses;
     logic [16:0] address;
-    longint fall_cycle;
-    int worst;
     int errored = 0;
     int errored_taken = 0;
     int short_errored = 0;
@@ -979,9 +1014,9 @@ module host_tb;
     index[0] = push_write(17'h00080, 32'h0BAD_CAFE);
     wait_all();
     @(negedge core_clk);
-    core_rst_n = 1'b0;
+    set_core_reset_pin(1'b0);
     hclk_cycles(6);
-    core_rst_n = 1'b1;
+    set_core_reset_pin(1'b1);
     while (core_down !== 1'b0) begin
       hclk_cycles(1);
     end
@@ -990,7 +1025,7 @@ module host_tb;
     expect_read(index[0], 32'h0BAD_CAFE, "read in the first cycle after core_down falls");
 
     // While the core is down, core accesses get ERROR at once and staging works
-    core_rst_n = 1'b0;
+    set_core_reset_pin(1'b0);
     while (core_down !== 1'b1) begin
       hclk_cycles(1);
     end
@@ -1018,7 +1053,7 @@ module host_tb;
     if (core_accesses != accesses) begin
       fail("access reached a core in reset");
     end
-    core_rst_n = 1'b1;
+    set_core_reset_pin(1'b1);
     wait_core_up();
     index[0] = push_write(17'h0130C, 32'h4444_0003);
     wait_all();
@@ -1026,7 +1061,6 @@ module host_tb;
 
     // A core reset at each offset into a slow access
     core_latency = 12;
-    worst = 0;
     for (int offset = 0; offset < 24; offset++) begin
       address = 17'(17'h00600 + 4 * offset);
       write_start = write_log_addr.size();
@@ -1034,18 +1068,12 @@ module host_tb;
       index[0] = push_write(address, 32'(32'hF000_0000 + offset));
       repeat (2 + offset) @(posedge core_clk);
       @(negedge core_clk);
-      core_rst_n = 1'b0;
-      fall_cycle = hclk_cycle;
+      set_core_reset_pin(1'b0);
       index[1] = push_read(17'h00404);
       wait_all();
-      if (queue_result[index[0]] == RESULT_ERROR && queue_first_error[index[0]] >= 0) begin
-        if (queue_first_error[index[0]] - int'(fall_cycle) > worst) begin
-          worst = queue_first_error[index[0]] - int'(fall_cycle);
-        end
-      end
       expect_result(index[1], RESULT_ERROR, "read while core is down");
       hclk_cycles(3);
-      core_rst_n = 1'b1;
+      set_core_reset_pin(1'b1);
       wait_core_up();
       wait_core_idle();
       judge_access(index[0], address, {96'd0, 32'(32'hF000_0000 + offset)}, write_start, response_start,
@@ -1069,10 +1097,6 @@ module host_tb;
       end
     end
     $display("writes answered ERROR at a core reset: %0d of 24, of which %0d took effect", errored, errored_taken);
-    $display("FIGURE core_down_error_cycles %0d", worst);
-    if (worst > 12) begin
-      fail($sformatf("ERROR began %0d hclk cycles after core_rst_n fell", worst));
-    end
 
     // A core reset at each core_clk offset into back-to-back traffic, so
     // that it also meets accesses waiting on host_busy
@@ -1089,7 +1113,7 @@ module host_tb;
         index[3] = push_read(address);
         repeat (offset) @(posedge core_clk);
         @(negedge core_clk);
-        core_rst_n = 1'b0;
+        set_core_reset_pin(1'b0);
         wait_all();
         if (queue_result[index[1]] == RESULT_OKAY) begin
           expect_read(index[1], csr_store[17'h00404 >> 2], "read in traffic at a core reset");
@@ -1100,7 +1124,7 @@ module host_tb;
         if (queue_result[index[3]] == RESULT_OKAY) begin
           expect_read(index[3], 32'(32'h7000_0000 + offset + 64 * latency), "read back in traffic at a core reset");
         end
-        core_rst_n = 1'b1;
+        set_core_reset_pin(1'b1);
         wait_core_up();
         wait_core_idle();
         what = $sformatf("traffic with core_rst_n falling %0d core_clk cycles in, latency %0d", offset, latency);
@@ -1138,9 +1162,9 @@ module host_tb;
       index[1] = push_read(17'h00408);
       repeat (offset) @(posedge core_clk);
       @(negedge core_clk);
-      core_rst_n = 1'b0;
+      set_core_reset_pin(1'b0);
       repeat (short_cycles) @(negedge core_clk);
-      core_rst_n = 1'b1;
+      set_core_reset_pin(1'b1);
       wait_all();
       if (queue_result[index[1]] == RESULT_OKAY) begin
         expect_read(index[1], 32'(32'h9000_0000 + offset), "read next to a short core reset");
@@ -1171,9 +1195,9 @@ module host_tb;
     index[0] = push_write(17'h1F000, 32'h6666_0000);
     index[1] = push_write(17'h1F004, 32'h6666_0001);
     wait_all();
-    core_rst_n = 1'b0;
+    set_core_reset_pin(1'b0);
     hclk_cycles(4);
-    core_rst_n = 1'b1;
+    set_core_reset_pin(1'b1);
     wait_core_up();
     index[2] = push_write(17'h1F008, 32'h6666_0002);
     index[3] = push_write(17'h1F00C, 32'h6666_0003);
@@ -1240,9 +1264,9 @@ module host_tb;
           @(posedge req_valid);
           repeat (core_latency + 2 + offset) @(posedge core_clk);
           @(negedge core_clk);
-          core_rst_n = 1'b0;
+          set_core_reset_pin(1'b0);
           hclk_cycles(6);
-          core_rst_n = 1'b1;
+          set_core_reset_pin(1'b1);
           wait_core_up();
           wait_all();
 
@@ -1267,6 +1291,16 @@ module host_tb;
           end
           judge_access(index, address, {96'd0, data}, write_log_addr.size(), response_start,
                        $sformatf("%s read at core reset offset %0d", kind_name[kind], offset), effects, late);
+
+          // An acknowledge that reaches the hclk side no later than the core
+          // reset keeps its response, and a later one is too late
+          if (position == 0 && queue_result[index] == RESULT_OKAY) begin
+            fail($sformatf("%s read at core reset offset %0d: acknowledge %s when the core reset reached stage 1, but the read ended OKAY",
+                           kind_name[kind], offset, ack_reached < 0 ? "never sampled" : "not yet sampled"));
+          end else if (position != 0 && queue_result[index] != RESULT_OKAY) begin
+            fail($sformatf("%s read at core reset offset %0d: acknowledge %s when the core reset reached stage 1, but the read ended %s",
+                           kind_name[kind], offset, position_name[position], result_name(queue_result[index])));
+          end
 
           // The next read gets its own data
           check_index = push_read(17'h00404);
@@ -1549,7 +1583,7 @@ module host_tb;
       index[quarter] = push_write(17'(17'h01400 + 4 * quarter), staged[32 * quarter +: 32]);
     end
     wait_all();
-    core_rst_n = 1'b0;
+    set_core_reset_pin(1'b0);
     while (core_down !== 1'b1) begin
       hclk_cycles(1);
     end
@@ -1557,7 +1591,7 @@ module host_tb;
     index[3] = push_write(17'h0140C, staged[127:96]);
     wait_all();
     expect_result(index[3], RESULT_ERROR, "commit while the core is in reset");
-    core_rst_n = 1'b1;
+    set_core_reset_pin(1'b1);
     wait_core_up();
     index[0] = push_write(17'h0140C, staged[127:96]);
     wait_all();
@@ -1576,10 +1610,10 @@ module host_tb;
     end
     @(posedge req_valid);
     @(negedge core_clk);
-    core_rst_n = 1'b0;
+    set_core_reset_pin(1'b0);
     wait_all();
     expect_result(index[3], RESULT_ERROR, "commit cut by a core reset");
-    core_rst_n = 1'b1;
+    set_core_reset_pin(1'b1);
     wait_core_up();
     core_busy = 0;
     index[0] = push_write(17'h1A00C, staged[127:96]);
@@ -1627,7 +1661,7 @@ module host_tb;
   // the value that the write log gives. Kind 3 places no write, so that the
   // read is sampled exactly at the fourth edge.
   task automatic reset_window_access(input int kind, input int serial, input longint lead_ps, input longint low_ps,
-                                     output int result, output int effects, output bit late, output int answer_edges);
+                                     output int result, output int effects, output bit late);
     logic [16:0] address;
     logic [16:0] core_address;
     logic [127:0] data;
@@ -1717,7 +1751,6 @@ module host_tb;
       result = queue_result[check];
       effects = 0;
       late = 1'b0;
-      answer_edges = 0;
       return;
     end
     what = $sformatf("%s at %h, core_rst_n low %.3f ns from %.3f ns before the address phase", window_kind_name(kind),
@@ -1729,7 +1762,6 @@ module host_tb;
     judge_access(index, core_address, data, write_start, response_start, what, effects, late);
     expect_read(check, effects == 1 ? new_value : old_value, {what, ", read after the reset"});
     result = queue_result[index];
-    answer_edges = queue_answer_cycle[index] - reset_fall_cycle;
   endtask
 
   // Writes with the fall of core_rst_n anywhere in the hclk period before
@@ -1746,7 +1778,6 @@ module host_tb;
     longint low_ps [6];
     longint lead_ps;
     int serial = 0;
-    int worst = 0;
     int okay;
     int errored;
     int errored_before;
@@ -1754,7 +1785,6 @@ module host_tb;
     int result;
     int effects;
     bit late;
-    int answer_edges;
 
     period_ps = 2 * hclk_half_ps;
     shortest_ps = (8 * core_half_ps > period_ps ? 8 * core_half_ps : period_ps) + 100;
@@ -1780,7 +1810,7 @@ module host_tb;
             lead_ps = -(period_ps * (2 * (step - PHASES) + 1) / (2 * LATE_PHASES));
           end
           serial = serial + 1;
-          reset_window_access(kind, serial, lead_ps, low_ps[length], result, effects, late, answer_edges);
+          reset_window_access(kind, serial, lead_ps, low_ps[length], result, effects, late);
           if (result == RESULT_OKAY) begin
             okay = okay + 1;
           end else if (result == RESULT_ERROR) begin
@@ -1790,9 +1820,6 @@ module host_tb;
             end else if (effects > 0) begin
               errored_before = errored_before + 1;
             end
-          end
-          if (answer_edges > worst) begin
-            worst = answer_edges;
           end
         end
         if (kind == 3) begin
@@ -1804,7 +1831,6 @@ module host_tb;
         end
       end
     end
-    $display("FIGURE reset_window_answer_edges %0d", worst);
   endtask
 
   initial begin
@@ -1846,6 +1872,16 @@ module host_tb;
     report_counts();
     if (model_fault) begin
       fail("core model saw a malformed or overlapping request");
+    end
+
+    // Every run that resets the core must have met the response bound
+    if (test == "core_reset" || test == "read_reset" || test == "staging" || test == "reset_window") begin
+      $display("FIGURE reset_error_end_edge %0d", reset_error_worst);
+      $display("transfers ended ERROR at a core reset: %0d, latest end at hclk edge %0d after the fall, bound edge %0d",
+               reset_errors, reset_error_worst, RESET_ERROR_END);
+      if (reset_errors == 0) begin
+        fail("no transfer ended ERROR at a core reset, so the response bound went unchecked");
+      end
     end
     if (errors == 0) begin
       $display("BENCH PASS");
