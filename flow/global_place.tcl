@@ -58,9 +58,61 @@ proc guide_region {name box members} {
         {*}[lmap value $box { expr {double($value) / $::dbu} }]]
 }
 
+# Gates that feed the given cells and nothing else, back to registers, macros and ports.
+# Synthesis leaves these unnamed, so they are found from the netlist.
+proc feeding_gates {cells} {
+    set inside [dict create]
+    foreach inst $cells { dict set inside [$inst getName] 1 }
+    set candidates [dict create]
+    set front $cells
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set gate [$driver getInst]
+                    set name [$gate getName]
+                    if {[dict exists $inside $name] || [dict exists $candidates $name]} continue
+                    if {[[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} continue
+                    dict set candidates $name $gate
+                    lappend next $gate
+                }
+            }
+        }
+        set front $next
+    }
+
+    # Drop any gate that also drives a cell outside, until none is left
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {name gate} $candidates {
+            foreach output [$gate getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    set other [[$load getInst] getName]
+                    if {$load ne $output && ![dict exists $inside $other] && ![dict exists $candidates $other]} {
+                        dict unset candidates $name
+                        set changed 1
+                        break
+                    }
+                }
+                if {![dict exists $candidates $name]} break
+            }
+        }
+    }
+    return [dict values $candidates]
+}
+
 # Host interface in the south of the west column, beside the AHB pins
 set host_cells [concat [clock_domain hclk] [instances_matching $host_patterns]]
-guide_region host [list $core_left $core_bottom $column_east [expr {$south_top - $halo}]] $host_cells
+set host_box [list $core_left $core_bottom $column_east [expr {$south_top - $halo}]]
+if {$host_gates eq "region"} {
+    set host_cells [concat $host_cells [feeding_gates $host_cells]]
+}
+guide_region host $host_box $host_cells
 
 # Sequencer and its neighbours below the control store, stream in beneath them at the west edge
 set west_end [expr {$slice_zero_spine + round($west_end_reach * $dbu)}]
@@ -104,6 +156,41 @@ global_placement -density $place_density -timing_driven
 foreach region [$block getRegions] {
     foreach inst [$region getRegionInsts] { $region removeInst $inst }
     odb::dbRegion_destroy $region
+}
+
+# Outside the host region, global placement puts the host's unnamed gates east of slice 0's
+# south bank, and their wires to the host registers then cross that macro's address pins,
+# where detailed routing could not close. Either they join the region (host_gates region),
+# or each one left outside moves to the middle of its pins inside the host box, and the
+# legalizer spreads them there (host_gates move).
+set gates [expr {$host_gates eq "move" ? [feeding_gates [concat [clock_domain hclk] [instances_matching $host_patterns]]] : {}}]
+lassign $host_box box_left box_bottom box_right box_top
+for {set pass 0} {$pass < 4 && [llength $gates]} {incr pass} {
+    set moved 0
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        if {$x >= $box_left && $x < $box_right && $y >= $box_bottom && $y < $box_top} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$gate getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] eq $gate} continue
+                lassign [[$other getInst] getLocation] ox oy
+                if {$ox >= $box_left && $ox < $box_right && $oy >= $box_bottom && $oy < $box_top} {
+                    lappend xs $ox
+                    lappend ys $oy
+                }
+            }
+        }
+        if {![llength $xs]} continue
+        set x [expr {min(max(round([tcl::mathop::+ {*}$xs] / double([llength $xs])), $box_left), $box_right - [[$gate getMaster] getWidth])}]
+        set y [expr {min(max(round([tcl::mathop::+ {*}$ys] / double([llength $ys])), $box_bottom), $box_top - [[$gate getMaster] getHeight])}]
+        $gate setLocation $x $y
+        incr moved
+    }
+    puts "host gates moved into the host box: $moved"
+    if {!$moved} break
 }
 
 save_stage 3_gplace

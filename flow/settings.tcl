@@ -56,6 +56,9 @@ set stream_out_patterns {u_stream_out.*}
 set west_end_reach 0.0
 set east_end_reach 4.0
 set spine_reach 4.0
+# The host's unnamed gates join the host region in global placement (region), or move into the
+# host column after it (move)
+set host_gates move
 
 # Clock tree. The trunk runs this far east of the core's west edge (um). Skew and slew are in ps.
 set clock_estimate_layer M5

@@ -6,3 +6,7 @@ set macro_buffer_cell BUFx4_ASAP7_75t_L
 
 # Setup repair again at global route, ahead of the hold repair
 set groute_setup_margin 10
+
+# The host's unnamed gates go into the host region already in global placement. Moved in after
+# it, they left this grade's placement with unclosed routing at slice 2's south spine.
+set host_gates region
