@@ -8,7 +8,7 @@ HANDOFF_MODES = func shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)-%))
 
 # Layout and mode constraints as the sign-off configuration names them. The views of the
-# 900 MHz release come from release 1.3's layout.
+# 900 MHz release come from release 1.4's layout.
 HANDOFF_SIGNOFF_CONFIG ?= $(G900_CONFIG)
 HANDOFF_CONFIG = python3 scripts/signoff_config.py $(HANDOFF_SIGNOFF_CONFIG) $(1)
 HANDOFF_DEF ?= $(shell $(call HANDOFF_CONFIG,files.def))

@@ -1,4 +1,4 @@
-# Release 2.1: the 1 GHz speed grade, release 1.3's function closed from RTL to sign-off at
+# Release 2.2: the 1 GHz speed grade, release 1.4's function closed from RTL to sign-off at
 # 1.000 ns in release 1.0's outline and pins
 
 G1000_DIR := build/g1000
@@ -7,14 +7,14 @@ G1000_REF := $(G1000_DIR)/ref
 G1000_FLOW := $(G1000_DIR)/flow
 G1000_CONFIG := signoff/rawang_dsp_g1000.toml
 G1000_SDC := constraints/grade_1000.sdc constraints/rawang_dsp.sdc
-# The speed grade's RTL change, over release 1.3's sources
+# The speed grade's RTL change, over release 1.4's sources
 G1000_RTL_PATCH := $(wildcard g1000/rtl.patch)
 # Flow settings of the speed grade, read over flow/settings.tcl
 G1000_SETTINGS ?= $(wildcard g1000/settings.tcl)
 
 .PHONY: g1000-src g1000-function
 
-# Release 1.3's sources (release 1.0's with the 1.1, 1.2 and 1.3 patches), kept as the reference
+# Release 1.4's sources (release 1.0's with the 1.1, 1.2 and 1.4 patches), kept as the reference
 # of the equivalence in $(G1000_REF); then the speed grade's RTL change and its design.json, and
 # the cases written again by the model. The bench, the model and the cases are release 1.2's.
 # The copy is written aside and synchronized by content, so that runs beside each other never
@@ -35,7 +35,7 @@ g1000-src:
 	rsync -a --checksum --delete $$work/ref/ $(G1000_REF)/; \
 	rm -rf $$work
 
-# Release 1.2's bench on the 2.1 RTL, as the sign-off command runs it, and the model's own tests
+# Release 1.2's bench on the 2.2 RTL, as the sign-off command runs it, and the model's own tests
 g1000-function: g1000-src
 	cd $(G1000_SRC) && python3 -m pytest -q model/test_model.py
 	signoff run $(G1000_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/g1000_function
@@ -64,16 +64,16 @@ g1000-check-pins-bad: floorplan g1000-flow-floorplan
 	sed -f tests/cases/checks/moved_pin.sed $(G1000_FLOW)/1_floorplan.def > $(CHECKS_DIR)/moved_pin.def
 	@$(call EXPECT_FAIL,python3 scripts/compare_pins.py $(FLOW_DIR)/1_floorplan.def $(CHECKS_DIR)/moved_pin.def,^pin m_axis_tvalid: )
 
-# Release 2.1's synthesized netlist against release 1.3's, registers paired by name. Each
+# Release 2.2's synthesized netlist against release 1.4's, registers paired by name. Each
 # netlist is proved against its own RTL by synthesis and by the equivalence stage, so this
-# proves the 2.1 RTL equal to the 1.3 RTL at every register and port.
+# proves the 2.2 RTL equal to the 1.4 RTL at every register and port.
 .PHONY: g1000-equiv
 g1000-equiv: g900-flow-synth g1000-flow-synth
-	python3 scripts/stage.py --stamps $(G1000_DIR)/stamps equiv-1.3 --inputs $(G900_FLOW)/synth/$(TOP).v $(G1000_FLOW)/synth/$(TOP).v $(TOOL_FILES) $(TOOL_FILES_ECO12) \
+	python3 scripts/stage.py --stamps $(G1000_DIR)/stamps equiv-1.4 --inputs $(G900_FLOW)/synth/$(TOP).v $(G1000_FLOW)/synth/$(TOP).v $(TOOL_FILES) $(TOOL_FILES_ECO12) \
 	    scripts/remove_port.py --log $(G1000_DIR)/logs/equiv_1.3.log -- \
 	    $(PIN) $(EQUIV_NETLISTS_RUN) $(G900_FLOW)/synth/$(TOP).v $(G1000_FLOW)/synth/$(TOP).v $(G1000_DIR)/equiv_1.3
 
-# Unit benches of the grade's new logic, on the 2.1 sources
+# Unit benches of the grade's new logic, on the 2.2 sources
 .PHONY: g1000-unit
 g1000-unit: g1000-src
 	$(PIN) bash tests/unit/g1000_mac/run.sh
@@ -96,14 +96,14 @@ g1000-unit-sim-bad: g1000-src
 	@! cmp -s $(G1000_SRC)/rtl/mac_lane.sv $(CHECKS_DIR)/mac_row7/mac_lane.sv || { echo "$@: the mutant changed nothing"; exit 1; }
 	@$(call EXPECT_FAIL,$(G1000_UNIT_SIM) $(CHECKS_DIR)/mac_row7 mac_tb mac_tb '^UNIT PASS$$' $(G1000_UNIT_COMMON) $(CHECKS_DIR)/mac_row7/mac_lane.sv tests/unit/g1000_mac/mac_tb.sv,^UNIT FAIL [0-9]+ mismatches)
 
-# The README's picture of the 2.1 layout
+# The README's picture of the 2.2 layout
 .PHONY: g1000-picture
 g1000-picture:
 	$(PIN) $(PYTHON_EXE) scripts/floorplan_picture.py --def $(G1000_FLOW)/final.def --lef $(LAYOUT_LEF) --out doc/images/g1000.png
 
-# Hand-off views of release 2.1, with its RTL as plain source files. The timing models may be
-# pessimistic by 1% of the 1 GHz period. make handoff writes them beside release 1.3's.
-G1000_HANDOFF_DIR := build/handoff_2.1
+# Hand-off views of release 2.2, with its RTL as plain source files. The timing models may be
+# pessimistic by 1% of the 1 GHz period. make handoff writes them beside release 1.4's.
+G1000_HANDOFF_DIR := build/handoff_2.2
 .PHONY: g1000-handoff
 g1000-handoff: g1000-src
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF_CONFIG=$(G1000_CONFIG) HANDOFF_DIR=$(G1000_HANDOFF_DIR) \

@@ -1,18 +1,18 @@
-# Release 1.3: the 900 MHz speed grade, release 1.2's function with the host bridge's core reset
+# Release 1.4: the 900 MHz speed grade, release 1.2's function with the host bridge's core reset
 # answered on the core side, laid out from its RTL in release 1.0's outline and pins
 
 G900_DIR := build/g900
 G900_SRC := $(G900_DIR)/src
 G900_FLOW := $(G900_DIR)/flow
 G900_CONFIG := signoff/rawang_dsp_g900.toml
-# The release's RTL change over release 1.2, which release 2.1 carries too
+# The release's RTL change over release 1.2, which release 2.2 carries too
 G900_RTL_PATCH := g900/rtl.patch
 
 .PHONY: g900-src g900-function
 
 # Release 1.2's sources (release 1.0's with the 1.1 and 1.2 patches) with the bridge change, and
 # the cases written again by the model. The bench, the model and the cases are release 1.2's.
-# The copy is written aside and synchronized by content, as for release 2.1.
+# The copy is written aside and synchronized by content, as for release 2.2.
 g900-src:
 	@mkdir -p $(G900_DIR)
 	set -e; work=$$(mktemp -d $(G900_DIR)/src.XXXXXX); \
@@ -25,12 +25,12 @@ g900-src:
 	rsync -a --checksum --delete $$work/src/ $(G900_SRC)/; \
 	rm -rf $$work
 
-# Release 1.2's bench on the 1.3 RTL, as the sign-off command runs it, and the model's own tests
+# Release 1.2's bench on the 1.4 RTL, as the sign-off command runs it, and the model's own tests
 g900-function: g900-src
 	cd $(G900_SRC) && python3 -m pytest -q model/test_model.py
 	signoff run $(G900_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/g900_function
 
-# Any target of the main flow on the 1.3 sources: make g900-flow-place, g900-flow-gds, ...
+# Any target of the main flow on the 1.4 sources: make g900-flow-place, g900-flow-gds, ...
 # The layout has its own build folder and checks folder, and the flow's own constraints and
 # settings. Every flow target waits for release 1.0's floorplan, whose pins it copies.
 G900_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(G900_SRC)/design.json'))['files']))" 2>/dev/null)
@@ -46,7 +46,7 @@ g900-flow-%: g900-src floorplan
 g900-check-pins: floorplan g900-flow-floorplan
 	python3 scripts/compare_pins.py $(FLOW_DIR)/1_floorplan.def $(G900_FLOW)/1_floorplan.def
 
-# The picture of the 1.3 layout
+# The picture of the 1.4 layout
 .PHONY: g900-picture
 g900-picture:
 	$(PIN) $(PYTHON_EXE) scripts/floorplan_picture.py --def $(G900_FLOW)/final.def --lef $(LAYOUT_LEF) --out doc/images/g900.png

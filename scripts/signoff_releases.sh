@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds the layouts of the two current releases, 1.3 at 900 MHz and 2.1 at 1 GHz, and runs
+# Rebuilds the layouts of the two current releases, 1.4 at 900 MHz and 2.2 at 1 GHz, and runs
 # each to its sign-off and own checks. Both copy their pins from release 1.0's floorplan, which
 # comes first; then each grade builds and signs off on its own cores, beside the other.
 # SIGNOFF_FLAGS goes to both sign-offs, SIGNOFF_FLAGS_G900 and SIGNOFF_FLAGS_G1000 to one alone

@@ -2,7 +2,7 @@ include = ["signoff/rawang_dsp.limits.toml", "signoff/rawang_dsp.common.toml", "
 name = "rawang_dsp_g900"
 design = "build/g900/src/design.json"
 
-# Release 1.3: the 900 MHz speed grade of release 1.2's function with the host bridge change,
+# Release 1.4: the 900 MHz speed grade of release 1.2's function with the host bridge change,
 # laid out from its RTL in the outline and pins of release 1.0
 [vars]
 flow = "build/g900/flow"
