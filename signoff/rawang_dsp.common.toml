@@ -24,6 +24,11 @@ from = ["u_host_bridge.acknowledge"]
 reason = "four-phase acknowledge level into a two-flop synchronizer on hclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge.u_core_down_sync.stage_2"]
+reason = "the hclk side's view of a core reset (core_down), a level into a two-flop synchronizer on core_clk that arms the core side after the reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_host_bridge.payload_write", "u_host_bridge.payload_wide", "u_host_bridge.payload_addr", "u_host_bridge.payload_wdata"]
 reason = "request payload, held while the request is up and captured on core_clk only once the synchronized request is seen"
