@@ -63,3 +63,6 @@ g900_01,gds,12.0,0.0,8.4,0,0,7437.5,45222,"release 1.3 layout from its RTL with 
 g1000_05,gds,-40.2,,8.9,0,0,7793.3,49500,"release 2.1 layout: flow WNS from scan_en into hclk registers, no sign-off mode; worst func class product sum -2.3 ps in the flow's timing, +12.9 ps in sign-off; latest sink 345.6 ps (runs/g1000_05.rst)"
 signoff_13,signoff,12.9,0.0,8.6,,0,,,"first whole sign-offs of releases 1.3 and 2.1 with --record: SIGNOFF PASS rawang_dsp_g900 (setup +20.7 ps) and rawang_dsp_g1000 (setup +12.9 ps), 28 passed each; own checks pass; 40 min with both layouts (runs/signoff_13.rst)"
 release_1.3_2.1,signoff,12.9,0.0,8.6,0,0,,,"make signoff and make handoff from a clean checkout of 648cf10: both layouts rebuilt as the recorded files; SIGNOFF PASS rawang_dsp_g900 and rawang_dsp_g1000, 29 passed each with record; every own and hand-off check passes; 44 min and 22 min beside it (runs/release_1.3_2.1.rst)"
+g900_02,gds,12.5,0.0,7.9,0,0,7453.8,45127,"release 1.4 layout: host gates moved into the host column after global placement; route clean; sign-off setup +53.9 ps, hold +7.8 ps (runs/g900_02.rst)"
+g1000_06,gds,13.6,0.0,6.5,0,0,7842.8,49468,"release 2.2 layout: host gates in the host region; route clean; ECO rerouted one upper clock net on M5-M7; sign-off setup +28.7 ps, hold +8.8 ps (runs/g1000_06.rst)"
+signoff_14,signoff,28.7,0.0,7.8,,0,,,"first whole sign-offs of releases 1.4 and 2.2 with --record in a clean clone: SIGNOFF PASS rawang_dsp_g900 and rawang_dsp_g1000, 28 passed each; 2.2's clock-layer rule check failed once and passed after the ECO fix; hand-off checks pass (runs/signoff_14.rst)"

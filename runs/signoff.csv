@@ -42,30 +42,30 @@ rawang_dsp-eco12,synth_cells,37007
 rawang_dsp-eco12,timed_endpoints,42538
 rawang_dsp-eco12,wire_length_um,1.1494e+06
 rawang_dsp_g1000,bench_simd_ops_per_cycle,0.9697
-rawang_dsp_g1000,cell_area_um2,7793.32
+rawang_dsp_g1000,cell_area_um2,7842.84
 rawang_dsp_g1000,core_area_um2,63078.9
 rawang_dsp_g1000,die_area_um2,64297.8
-rawang_dsp_g1000,excepted_endpoints,726
+rawang_dsp_g1000,excepted_endpoints,730
 rawang_dsp_g1000,exceptions,9
-rawang_dsp_g1000,hold_slack_ns,0.008905
+rawang_dsp_g1000,hold_slack_ns,0.008832
 rawang_dsp_g1000,max_delays_ns,1
 rawang_dsp_g1000,period_ns,1
-rawang_dsp_g1000,power_mw,117.507
-rawang_dsp_g1000,setup_slack_ns,0.012868
-rawang_dsp_g1000,synth_cells,39984
-rawang_dsp_g1000,timed_endpoints,42534
-rawang_dsp_g1000,wire_length_um,1.17679e+06
+rawang_dsp_g1000,power_mw,117.5
+rawang_dsp_g1000,setup_slack_ns,0.028749
+rawang_dsp_g1000,synth_cells,39972
+rawang_dsp_g1000,timed_endpoints,42550
+rawang_dsp_g1000,wire_length_um,1.15523e+06
 rawang_dsp_g900,bench_simd_ops_per_cycle,0.9697
-rawang_dsp_g900,cell_area_um2,7437.48
+rawang_dsp_g900,cell_area_um2,7453.76
 rawang_dsp_g900,core_area_um2,63078.9
 rawang_dsp_g900,die_area_um2,64297.8
-rawang_dsp_g900,excepted_endpoints,726
+rawang_dsp_g900,excepted_endpoints,730
 rawang_dsp_g900,exceptions,9
-rawang_dsp_g900,hold_slack_ns,0.00855
+rawang_dsp_g900,hold_slack_ns,0.00783
 rawang_dsp_g900,max_delays_ns,1.111
 rawang_dsp_g900,period_ns,1.111
-rawang_dsp_g900,power_mw,110.789
-rawang_dsp_g900,setup_slack_ns,0.020671
-rawang_dsp_g900,synth_cells,37198
-rawang_dsp_g900,timed_endpoints,42534
-rawang_dsp_g900,wire_length_um,1.14331e+06
+rawang_dsp_g900,power_mw,110.62
+rawang_dsp_g900,setup_slack_ns,0.053939
+rawang_dsp_g900,synth_cells,37139
+rawang_dsp_g900,timed_endpoints,42550
+rawang_dsp_g900,wire_length_um,1.1294e+06
