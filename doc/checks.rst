@@ -273,7 +273,7 @@ Release 2.0 adds checks of its own, each seen to fail:
    * - equivalence of the 2.0 and 1.2 synthesized netlists (``g1000-equiv``)
      - Not planted for release 2.0. The same netlist comparison, as the release 1.2 ECO's equivalence stage, found the difference of the release 1.2 point search's first edit (above).
 
-Releases 1.3 and 2.1 add one, seen to fail:
+The host unit bench judges the host interface around resets, and was seen to fail on two earlier bridges:
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +281,12 @@ Releases 1.3 and 2.1 add one, seen to fail:
 
    * - check (target)
      - what it reported on a bad input
-   * - the host unit bench's judgment of accesses around a core reset (``unit``, ``unit-sim``, ``unit-host-bad``)
-     - Release 1.2's bridge (``rtl/``), on which ``unit-host-bad`` runs the ``reset_window`` run in the project's simulator: lines such as ``register write at 00864, core_rst_n low 4.492 ns ...: answered ERROR and carried out 8.928 ns after core_rst_n fell, with the core's last edge before the reset at 1.242 ns`` and ``BENCH FAIL 418 errors``. Planted faults in copies of the 1.3 bridge (acknowledge cleared in reset, OKAY in place of ERROR in reset, a slower acknowledge synchronizer, ``core_down`` held longer, a slower reset synchronizer) each made a run fail (``tests/unit/host/NOTES.txt``).
+   * - the judgment of accesses around a core reset (``unit``, ``unit-sim``, ``unit-host-bad``)
+     - Release 1.2's bridge (``rtl/``), on which ``unit-host-bad`` runs the ``reset_window`` run in the project's simulator: lines such as ``register write at 00864, core_rst_n low 4.492 ns ...: answered ERROR and carried out 8.928 ns after core_rst_n fell, with the core's last edge before the reset at 1.242 ns`` and ``BENCH FAIL 418 errors``.
+   * - the end of every ERROR at a core reset by the seventh ``hclk`` edge after the fall (``unit``, ``unit-sim``, ``unit-host-bound-bad``)
+     - Release 1.3's bridge (``tests/cases/bridge/release_1.3.patch``), on which ``unit-host-bound-bad`` runs ``reset_window`` and ``core_reset`` in the project's simulator: ``transfers ended ERROR at a core reset: 712, latest end at hclk edge 8 after the fall, bound edge 7`` and ``BENCH FAIL 640 errors`` in ``reset_window``, and 15 errors in ``core_reset``. In Verilator every ``reset_window``, ``core_reset`` and ``read_reset`` run fails on it, at every clock ratio.
+
+Faults planted in copies of the release 1.4 bridge each made a run fail, among them a core side that arms without having seen ``core_down`` (writes answered ERROR and carried out after the reset, at 911 MHz and 1 GHz, though not at 600 or 450 MHz) and an abort two cycles late (ERROR ended at edge 8). Resetting the acknowledge synchronizer with ``hresetn`` is not caught (``tests/unit/host/NOTES.txt``).
 
 The scan shift check's tracer knew ``BUF``, ``HB`` and ``INV`` cells. On the 2.0 layout, repair had put a ``CKINVDCx20`` clock inverter on a scan hop, and the check stopped with ``chain 14 passes through CKINVDCx20_ASAP7_75t_L rebuffer11216`` (``runs/signoff_12.rst``). It now follows ``CKINVDC`` cells as inverters, and the simulation then shifted every chain correctly.
 

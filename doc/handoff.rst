@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-Rawang-DSP goes to chip integration as one hard block, ``rawang_dsp``, placed four times in the SoC. The SoC team gets the layout, an abstract to place and route around it, timing models to time it at the top, and the netlist, parasitics and constraints to time it flat. ``make handoff`` writes all of them into ``build/handoff/`` from the routed layout that the sign-off configuration names under ``[files]`` (``def`` and ``gds`` in ``signoff/rawang_dsp_g900.toml`` for release 1.3, and in ``signoff/rawang_dsp_g1000.toml`` for release 2.1), so the views and the sign-off always judge the same layout.
+Rawang-DSP goes to chip integration as one hard block, ``rawang_dsp``, placed four times in the SoC. The SoC team gets the layout, an abstract to place and route around it, timing models to time it at the top, and the netlist, parasitics and constraints to time it flat. ``make handoff`` writes all of them into ``build/handoff/`` from the routed layout that the sign-off configuration names under ``[files]`` (``def`` and ``gds`` in ``signoff/rawang_dsp_g900.toml`` for release 1.4, and in ``signoff/rawang_dsp_g1000.toml`` for release 2.2), so the views and the sign-off always judge the same layout.
 
 Views
 -----
@@ -133,27 +133,27 @@ Release 2.0, the 1 GHz grade, is laid out from its own RTL (``doc/release_2.0.rs
      - yes
      - release 1.2's RTL with ``g1000/rtl.patch``, as the sign-off's ``rtl`` check proved the netlist against
 
-Releases 1.3 and 2.1
+Releases 1.4 and 2.2
 --------------------
 
-Releases 1.3 and 2.1 change the host bridge (``doc/release_1.3.rst``) and are laid out afresh from their RTL with release 1.0's pins. ``make handoff`` writes the 1.3 views into ``build/handoff/`` from ``g900_01`` and the 2.1 views into ``build/handoff_2.1/`` from ``g1000_05``, with the 2.1 RTL in ``rtl/``. The abstract and the pin order are again byte for byte those of release 1.0, so the SoC's floorplan and routing need no change. The GDS, the netlist, both SPEF files, the four timing models and the two SDC files of each release are new, because the cells and wires changed, and the SoC must take them together and time the block again. ``check-handoff-same-abstract`` now writes release 1.0's abstract and pin order again from release 1.0's floorplan, whose abstract is byte for byte that of the routed ``route_15`` (LEF MD5 ``5b73f942ae0842d5d36c4ee5c0542293``), so the comparison no longer needs the release 1.0 layout.
+Releases 1.4 and 2.2 change the host bridge (``doc/release_1.4.rst``) and are laid out afresh from their RTL with release 1.0's pins. ``make handoff`` writes the 1.4 views into ``build/handoff/`` from ``g900_02`` and the 2.2 views into ``build/handoff_2.2/`` from ``g1000_06``, with the 2.2 RTL in ``rtl/``. The abstract and the pin order are again byte for byte those of release 1.0, so the SoC's floorplan and routing need no change. The GDS, the netlist, both SPEF files, the four timing models and the two SDC files of each release are new, because the cells and wires changed, and the SoC must take them together and time the block again. ``check-handoff-same-abstract`` writes release 1.0's abstract and pin order again from release 1.0's floorplan, whose abstract is byte for byte that of the routed ``route_15`` (LEF MD5 ``5b73f942ae0842d5d36c4ee5c0542293``), so the comparison needs no release 1.0 layout.
 
-.. list-table:: Views of releases 1.3 and 2.1 (``make handoff CPUS=0-7 THREADS=8`` in the working tree, on the layouts of ``signoff_13``; the release run of commit 648cf10 wrote the same files, ``runs/release_1.3_2.1.rst``)
+.. list-table:: Views of releases 1.4 and 2.2 (``make handoff CPUS=0-7 THREADS=8`` in a clean clone of commit fbfdb20, on the layouts of ``signoff_14``, ``runs/signoff_14.rst``)
    :header-rows: 1
    :widths: 28 36 36
 
    * - view
-     - release 1.3
-     - release 2.1
+     - release 1.4
+     - release 2.2
    * - ``rawang_dsp.lef``, ``rawang_dsp_pins.csv``
      - identical to release 1.0's; ``check-handoff`` passes
      - identical to release 1.0's; ``check-handoff`` passes
    * - ``rawang_dsp.gds``
-     - MD5 ``0e54abb86e836aaf65ec62e32ef8e76d``; ``check-handoff-gds`` passes
-     - MD5 ``6f61c7a1668bef3373e388e3a1013797``; ``check-handoff-gds`` passes
+     - MD5 ``efc69b0af04349f016d9f47a70ee5994``; ``check-handoff-gds`` passes
+     - MD5 ``34922543e9c97b9d06e8218d1aa7c339``; ``check-handoff-gds`` passes
    * - the four timing models
-     - ``check-timing-model`` passes on all four (1,544 arcs in ``func``, 1,540 in ``shift``); most optimistic +0.18 ps, most pessimistic -17.6 ps (``hwdata[14]`` hold at SS)
-     - ``check-timing-model`` passes on all four (1,544 and 1,540 arcs); most optimistic +0.01 ps, most pessimistic -18.9 ps (``hwdata[12]`` hold at SS), inside the ``hclk`` bound of 33.3 ps
+     - ``check-timing-model`` passes on all four (1,544 arcs in ``func``, 1,540 in ``shift``); most optimistic +0.21 ps, most pessimistic -15.1 ps (``hwdata[8]`` hold at SS)
+     - ``check-timing-model`` passes on all four (1,544 and 1,540 arcs); most optimistic +0.14 ps, most pessimistic -12.6 ps (``hwdata[10]`` hold at SS), inside the ``hclk`` bound of 33.3 ps
    * - ``rawang_dsp_func.sdc``, ``rawang_dsp_shift.sdc``
      - ``core_clk`` at 1111 ps in ``func``; not checked on their own
      - ``core_clk`` at 1000 ps in ``func``; not checked on their own

@@ -3,6 +3,8 @@ Rawang-DSP release 1.3
 
 Release 1.3 is the 900 MHz grade with the host bridge mended around a core reset. In releases 1.0 to 1.2, and in release 2.0, a host write answered ERROR at a short core reset could be carried out after the reset. From release 1.3 on, the core side of the bridge decides the outcome of every access that reaches it, and nothing answered ERROR is carried out after a core reset (the interface specification, Resets). Release 2.1 carries the same change at 1 GHz (``doc/release_2.1.rst``).
 
+Release 1.4 replaces release 1.3. Its bridge ends the ERROR to an access in flight at a core reset by the seventh ``hclk`` edge after the fall, where release 1.3 ended it on the eighth, or the ninth with ``core_clk`` at 1.5 times ``hclk`` (``doc/release_1.4.rst``).
+
 The layout is laid out afresh from the 1.3 RTL, in release 1.0's outline and with release 1.0's pins, instead of as a fourth ECO on the routed release 1.2 layout. The ECO stages of releases 1.1 and 1.2 are no longer part of the build.
 
 **Release 1.3 is signed off.** Its layout is run ``g900_01`` (``runs/g900_01.rst``), and its first whole sign-off, ``signoff_13``, ended ``SIGNOFF PASS rawang_dsp_g900: 28 passed`` with every own check passing (``runs/signoff_13.rst``). The release run of commit 648cf10 rebuilt the layout from a clean checkout as the same files and ended ``SIGNOFF PASS rawang_dsp_g900: 29 passed``, its figures equal to the recorded ones, with every own and hand-off check passing (``runs/release_1.3_2.1.rst``).

@@ -3,6 +3,8 @@ Rawang-DSP release 2.1
 
 Release 2.1 is the 1 GHz grade with release 1.3's function: release 2.0 with the host bridge mended around a core reset, so that nothing answered ERROR at a core reset is carried out after it (``doc/release_1.3.rst``, the interface specification, Resets). Every target, the outline, the pins, the pin order and the LEF abstract are release 2.0's.
 
+Release 2.2 replaces release 2.1, with release 1.4's bridge (``doc/release_2.2.rst``).
+
 **Release 2.1 is signed off.** Its layout is run ``g1000_05`` (``runs/g1000_05.rst``), and its first whole sign-off, ``signoff_13``, ended ``SIGNOFF PASS rawang_dsp_g1000: 28 passed`` with every own check passing (``runs/signoff_13.rst``). The release run of commit 648cf10 rebuilt the layout from a clean checkout as the same files and ended ``SIGNOFF PASS rawang_dsp_g1000: 29 passed``, its figures equal to the recorded ones, with every own and hand-off check passing (``runs/release_1.3_2.1.rst``).
 
 What changed
