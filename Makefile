@@ -238,7 +238,7 @@ ci-flow: stitch check-stitch check-floorplan check-floorplan-bad check-floorplan
 model-test:
 	python3 -m pytest -q model/test_model.py
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def -x checks build/cases tests/cases
+	diff -r -x 'tb_*' -x README.rst -x bad_floorplan.def -x checks -x bridge build/cases tests/cases
 
 # Unit benches of the sequencer, datapath, row slices and host interface. The host interface
 # bench runs on the current releases' bridge, from release 1.4's sources.
